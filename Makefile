@@ -127,6 +127,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
+	$(MAKE) cts
 	$(MAKE) check-cells
 	$(MAKE) check-floorplan
 	bash tests/run_checks.sh

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# run_checks.sh: tests of the cell list, SRAM views and resets
+# run_checks.sh: tests of the cell, view, reset and layout checks
 # ===========================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -98,6 +98,147 @@ if [ -s "$synth" ]; then
   result $? "four-state check reports m_color_tvalid when its flop has no reset"
 else
   result 1 "four-state check of a cut reset not run: $synth is missing"
+fi
+
+# South-edge pin order
+results=build/flow/results/sky130hd/cfp/base
+placed=$results/3_place.odb
+abstract="$scratch/cfp_place.lef"
+ODB=$placed LEF=$abstract openroad -no_init -no_splash -exit scripts/write_abstract.tcl \
+  > "$scratch/abstract.log" 2>&1
+[ $? -eq 0 ] && [ -s "$abstract" ]
+result $? "write_abstract.tcl writes the abstract of $placed"
+
+python3 scripts/check_pins.py "$abstract" > "$scratch/pins.log" 2>&1
+result $? "check_pins.py accepts the south pins of the placed abstract"
+
+sed -e 's/s_bmode_tdata\[3\]/s_bmode_tdata[swap]/g' -e 's/s_bmode_tdata\[4\]/s_bmode_tdata[3]/g' \
+    -e 's/s_bmode_tdata\[swap\]/s_bmode_tdata[4]/g' "$abstract" > "$scratch/pins_swapped.lef"
+python3 scripts/check_pins.py "$scratch/pins_swapped.lef" > "$scratch/pins_swapped.log" 2>&1
+status=$?
+[ $status -eq 1 ] &&
+  grep -q "is s_bmode_tdata\[4\], expected s_bmode_tdata\[3\]" "$scratch/pins_swapped.log" &&
+  grep -q "is s_bmode_tdata\[3\], expected s_bmode_tdata\[4\]" "$scratch/pins_swapped.log"
+result $? "check_pins.py rejects s_bmode_tdata[3] and [4] swapped"
+
+awk '/^  PIN m_color_tlast$/ { pin = 1 }
+     pin && /^ +RECT / { print "        RECT  0 600.59 1.4 600.89 ;"; next }
+     /^  END m_color_tlast$/ { pin = 0 }
+     { print }' "$abstract" > "$scratch/pins_edge.lef"
+python3 scripts/check_pins.py "$scratch/pins_edge.lef" > "$scratch/pins_edge.log" 2>&1
+status=$?
+[ $status -eq 1 ] && grep -q "m_color_tlast is on the west edge" "$scratch/pins_edge.log"
+result $? "check_pins.py rejects m_color_tlast moved to the west edge"
+
+grep -v "^  SIZE " "$abstract" > "$scratch/pins_nosize.lef"
+python3 scripts/check_pins.py "$scratch/pins_nosize.lef" > "$scratch/pins_nosize.log" 2>&1
+[ $? -eq 1 ]
+result $? "check_pins.py rejects an abstract without a size"
+
+# Utilization
+openroad -no_init -no_splash -exit scripts/utilization.tcl > "$scratch/utilization.log" 2>&1
+status=$?
+[ $status -eq 0 ] && grep -q "^utilization_spec_pct " "$scratch/utilization.log" &&
+  grep -q "^utilization_layout_pct " "$scratch/utilization.log"
+result $? "utilization.tcl reports both figures and meets CFP_UTILIZATION"
+
+CFP_UTILIZATION=50 openroad -no_init -no_splash -exit scripts/utilization.tcl \
+  > "$scratch/utilization_target.log" 2>&1
+[ $? -eq 1 ] && grep -q "^utilization FAIL" "$scratch/utilization_target.log"
+result $? "utilization.tcl rejects a target of 50%"
+
+grep -v "Chip area" build/flow/reports/sky130hd/cfp/base/synth_stat.txt > "$scratch/synth_stat.txt"
+SYNTH_STAT="$scratch/synth_stat.txt" openroad -no_init -no_splash -exit scripts/utilization.tcl \
+  > "$scratch/utilization_stat.log" 2>&1
+[ $? -eq 1 ]
+result $? "utilization.tcl rejects statistics without a chip area"
+
+# Clock skew and slew
+clock_odb=${CLOCK_ODB:-$results/4_cts.odb}
+if [ -s "$clock_odb" ]; then
+  ODB=$clock_odb CORNERS=fast openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+    > "$scratch/clock.log" 2>&1
+  status=$?
+  [ $status -eq 0 ] && [ "$(grep -c '^clock_report fast .* PASS$' "$scratch/clock.log")" -eq 4 ]
+  result $? "clock_report.tcl passes both modes and clocks of $clock_odb at the fast corner"
+
+  ODB=$clock_odb openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+    > "$scratch/clock_all.log" 2>&1
+  pattern='^clock_report (slow|fast) (func|shift) (clk|hclk) skew_ns [0-9.]+ slew_ns [0-9.]+ (PASS|FAIL)$'
+  [ "$(grep -cE "$pattern" "$scratch/clock_all.log")" -eq 8 ]
+  result $? "clock_report.tcl prints a line for each corner, mode and clock"
+
+  ODB=$clock_odb CORNERS=fast MODES=func SKEW_LIMIT_NS=0.01 \
+    openroad -no_init -no_splash -exit scripts/clock_report.tcl > "$scratch/clock_skew.log" 2>&1
+  status=$?
+  [ $status -eq 1 ] && grep -q "^clock_report fast func clk .* FAIL$" "$scratch/clock_skew.log"
+  result $? "clock_report.tcl rejects a skew limit of 0.01 ns"
+
+  # The clock buffer whose net spans the widest box, resized to clkbuf_1
+  cat > "$scratch/weak_buffer.tcl" << 'END'
+read_db $::env(ODB)
+set weak [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+set widest ""
+set widest_span -1
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > $widest_span} {
+    set widest $inst
+    set widest_span [expr {[$box dx] + [$box dy]}]
+  }
+}
+puts "weak buffer: [$widest getName]"
+$widest swapMaster $weak
+write_db $::env(WEAK_ODB)
+END
+  ODB=$clock_odb WEAK_ODB="$scratch/weak_buffer.odb" \
+    openroad -no_init -no_splash -exit "$scratch/weak_buffer.tcl" > "$scratch/weak_buffer.log" 2>&1
+  ODB="$scratch/weak_buffer.odb" CORNERS=fast MODES=func \
+    openroad -no_init -no_splash -exit scripts/clock_report.tcl > "$scratch/clock_weak.log" 2>&1
+  status=$?
+  [ $status -eq 1 ] && [ -s "$scratch/weak_buffer.odb" ] &&
+    grep -q "^clock_report fast func clk .* FAIL$" "$scratch/clock_weak.log"
+  result $? "clock_report.tcl rejects the widest clock buffer resized to clkbuf_1"
+else
+  result 1 "clock report not run: $clock_odb is missing"
+fi
+
+ODB="$scratch/missing.odb" openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+  > "$scratch/clock_missing.log" 2>&1
+[ $? -eq 1 ]
+result $? "clock_report.tcl rejects a missing database"
+
+# Pixel latency
+bench=${BENCH_LOGS:-build/signoff-ci/bench}
+workload="$bench/run.test=workload.log"
+if [ -s "$workload" ]; then
+  python3 scripts/check_latency.py "$bench" > "$scratch/latency.log" 2>&1
+  result $? "check_latency.py accepts the bench logs in $bench"
+
+  sed 's/latency 21 to 21 cycles/latency 21 to 22 cycles/' "$workload" > "$scratch/latency_late.log"
+  python3 scripts/check_latency.py "$scratch/latency_late.log" > "$scratch/latency_late.out" 2>&1
+  [ $? -eq 1 ] && grep -q "latency_max 22 .* FAIL$" "$scratch/latency_late.out"
+  result $? "check_latency.py rejects a workload pixel at 22 cycles"
+
+  sed 's/beat \([0-9]*\) to [0-9]* cycles/beat \1 to 23 cycles/' "$bench/run.test=gaps.log" \
+    > "$scratch/latency_gaps.log"
+  python3 scripts/check_latency.py "$workload" "$scratch/latency_gaps.log" > "$scratch/latency_gaps.out" 2>&1
+  [ $? -eq 1 ] && grep -q "^check_latency gaps .* latency_max 23 .* FAIL$" "$scratch/latency_gaps.out"
+  result $? "check_latency.py rejects 23 cycles after a completing beat"
+
+  grep -v "latency" "$workload" > "$scratch/latency_none.log"
+  python3 scripts/check_latency.py "$scratch/latency_none.log" > "$scratch/latency_none.out" 2>&1
+  [ $? -eq 1 ]
+  result $? "check_latency.py rejects a workload log without its latency figure"
+else
+  result 1 "latency check not run: $workload is missing"
 fi
 
 echo "$passed passed, $failed failed"
