@@ -87,7 +87,8 @@ set frame_in      [cfp_ports input  {s_frd_* m_fwr_*}]
 set frame_out     [cfp_ports output {s_frd_* m_fwr_*}]
 set ahb_in        [get_ports {hsel haddr* htrans* hwrite hsize* hready hwdata*}]
 set ahb_out       [get_ports {hrdata* hreadyout hresp}]
-set scan_in       [get_ports scan_in*]
+set scan_in       [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set scan_in_bus   [get_ports {scan_in[0]}]
 set scan_out      [get_ports scan_out*]
 set test_controls [get_ports {scan_en test_mode}]
 
@@ -118,6 +119,7 @@ set_input_delay  {*}$core -min 0.0       $frame_in
 set_output_delay {*}$core -max $frame_ns $frame_out
 set_output_delay {*}$core -min 0.0       $frame_out
 
+# Chains 1 to 5 start on clk flops, and every chain ends on them.
 set_input_delay  {*}$core -max $scan_ns $scan_in
 set_input_delay  {*}$core -min 0.0      $scan_in
 set_output_delay {*}$core -max $scan_ns $scan_out
@@ -154,6 +156,10 @@ set_output_delay {*}$bus -min 0.0     $ahb_out
 set_input_delay {*}$bus -max $ahb_ns [get_ports hresetn]
 set_input_delay {*}$bus -min 0.0     [get_ports hresetn]
 
+# Chain 0 starts on the hclk flops, so its input is timed on hclk.
+set_input_delay {*}$bus -max $scan_ns $scan_in_bus
+set_input_delay {*}$bus -min 0.0      $scan_in_bus
+
 # ---------------------------------------------------------------------------
 # Asynchronous core reset
 # ---------------------------------------------------------------------------
@@ -182,3 +188,14 @@ set_false_path -hold -to $first_stages
 set_max_delay 12.5 -ignore_clock_latency -from $held_words
 # The held words are stable whenever they are read, so they have no hold check.
 set_false_path -hold -from $held_words
+
+# Chain 0 passes from the hclk flops to the clk flops through the lockup
+# latch, which the layout flow adds. Outside the shift mode the two clocks
+# are unrelated, so the latch's path is bounded like a synchronizer.
+set lockup [get_pins -quiet scan_lockup_hclk/Q]
+if {$mode ne "shift" && [llength $lockup] > 0} {
+  set_max_delay 12.5 -ignore_clock_latency -through $lockup
+  # The path serves only the shift mode, where the latch opens half a cycle
+  # after the clk flop samples, so it has no hold check outside it.
+  set_false_path -hold -through $lockup
+}

@@ -71,12 +71,19 @@ foreach master [lsort [array names by_master]] {
 }
 puts "scan_replace: $swapped flip-flops swapped for scan twins"
 
+# Synthesis maps the scan twins already (flow/synth.tcl), so this step
+# normally swaps nothing, but no plain flop may remain and scan flops must
+# exist.
 set remaining 0
+set scan_flops 0
 foreach inst [$block getInsts] {
-  if { [regexp $flop_pattern [[$inst getMaster] getName]] } {
+  set master_name [[$inst getMaster] getName]
+  if { [regexp $flop_pattern $master_name] } {
     incr remaining
+  } elseif { [regexp {^sky130_fd_sc_hd__s(e?df[a-z]+_[0-9]+)$} $master_name] } {
+    incr scan_flops
   }
 }
-if { $remaining > 0 || $swapped == 0 } {
-  utl::error FLW 953 "scan_replace: $swapped swapped, $remaining flip-flops left without scan"
+if { $remaining > 0 || $scan_flops == 0 } {
+  utl::error FLW 953 "scan_replace: $swapped swapped, $remaining flip-flops left without scan, $scan_flops scan flip-flops"
 }

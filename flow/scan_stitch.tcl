@@ -101,6 +101,33 @@ proc connect_pin { inst pin net } {
   $iterm connect $net
 }
 
+# The port's input buffer, where global placement put one, else the port
+proc port_input_net { block name } {
+  set net   [[$block findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 } {
+    set inst [[lindex $loads 0] getInst]
+    if { [regexp {__(clk|clkdly)?buf[0-9a-z]*_[0-9]+$} [[$inst getMaster] getName]] } {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+# Buffer at the core edge nearest the pin, legalised later with the rest
+proc port_buffer { block master bterm name } {
+  set core [$block getCoreArea]
+  set pin  [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # ---------------------------------------------------------------------------
 # Scan flops and their domains
 # ---------------------------------------------------------------------------
@@ -115,10 +142,7 @@ if { [llength $scan_flops] == 0 } {
   utl::error FLW 961 "scan_stitch: no scan flops, scan_replace.tcl has not run"
 }
 
-# The footprint script places every pin, so the flow skips its placement
-# without IOs and the flops come here unplaced. A placement without timing
-# gives them locations. The flow's global placement starts again from the
-# centre, so the chains follow this placement only roughly.
+# The stitch follows global placement, so every flop has its location.
 set unplaced 0
 foreach inst $scan_flops {
   if { ![$inst isPlaced] } {
@@ -126,10 +150,7 @@ foreach inst $scan_flops {
   }
 }
 if { $unplaced > 0 } {
-  puts "scan_stitch: $unplaced scan flops unplaced, global placement for their locations"
-  global_placement -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+  utl::error FLW 967 "scan_stitch: $unplaced scan flops unplaced, run after global placement"
 }
 
 set domains {hclk clk}
@@ -184,15 +205,23 @@ foreach end $ends {
 # ---------------------------------------------------------------------------
 # Stitch
 # ---------------------------------------------------------------------------
-set scan_en  [[$block findBTerm scan_en] getNet]
+set scan_en  [port_input_net $block scan_en]
 set latch    [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set buffer   [$db findMaster sky130_fd_sc_hd__buf_2]
 set lockups  0
 set report   {}
 
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set members  [lrange $sequence [lindex $starts $chain] [lindex $ends $chain]]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set index    [lindex $starts $chain]
+
+  # Global placement buffered every port that had loads, and scan_in had
+  # none, so each chain gets its input buffer here.
+  set port     [$block findBTerm "scan_in\[$chain\]"]
+  set input    [port_buffer $block $buffer $port scan_in_buffer_$chain]
+  set previous [odb::dbNet_create $block scan_input_$chain]
+  connect_pin $input A [$port getNet]
+  connect_pin $input X $previous
 
   foreach inst $members {
     connect_pin $inst SCD $previous
@@ -215,9 +244,10 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 
   # The RTL ties scan_out low through a tie cell and buffers: the tie's
-  # loads move to the last flop's output, and the tie cell goes.
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set net  [$port getNet]
+  # loads move to the last flop's output, a port on the tie's own net gets
+  # an output buffer, and the tie cell goes.
+  set port   [$block findBTerm "scan_out\[$chain\]"]
+  set net    [$port getNet]
   set driver [net_driver $net]
   while { $driver ne "NULL" && [regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]] } {
     set net    [[[$driver getInst] findITerm A] getNet]
@@ -232,10 +262,19 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     $iterm disconnect
     $iterm connect $previous
   }
-  foreach bterm [$net getBTerms] {
-    $bterm connect $previous
+  set ports [$net getBTerms]
+  set name  [$net getName]
+  foreach bterm $ports {
+    $bterm disconnect
   }
   odb::dbNet_destroy $net
+  foreach bterm $ports {
+    set output [port_buffer $block $buffer $bterm scan_out_buffer_$chain]
+    set buffered [odb::dbNet_create $block $name]
+    connect_pin $output A $previous
+    connect_pin $output X $buffered
+    $bterm connect $buffered
+  }
   set tie_used 0
   foreach iterm [$tie getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
@@ -280,6 +319,16 @@ if { $lockups != 1 || $longest > 1.1 * $shortest } {
   utl::error FLW 966 "scan_stitch: chains $lengths with $lockups lockup latches"
 }
 
+set unstitched 0
+foreach inst $scan_flops {
+  if { [[$inst findITerm SCD] getNet] eq "NULL" || [[$inst findITerm SCE] getNet] ne $scan_en } {
+    incr unstitched
+  }
+}
+if { $unstitched > 0 || [tcl::mathop::+ {*}$lengths] != [llength $scan_flops] } {
+  utl::error FLW 968 "scan_stitch: $unstitched of [llength $scan_flops] scan flops outside the chains"
+}
+
 set handle [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
 puts $handle [format "%-6s %7s  %-50s %s" chain length first last]
 foreach entry $report {
@@ -288,6 +337,7 @@ foreach entry $report {
 puts $handle ""
 puts $handle "hclk flops        $hclk_count"
 puts $handle "clk flops         [llength $clk_order]"
+puts $handle "unstitched flops  $unstitched"
 puts $handle "lockup latches    $lockups"
 puts $handle "clock gates       $gates"
 close $handle

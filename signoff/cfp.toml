@@ -4,10 +4,13 @@
 include = "signoff/cfp.limits.toml"
 design  = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/sky130hd/cfp/base/1_synth.v"
-odb   = "build/flow/results/sky130hd/cfp/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/cfp/base/6_final.gds"
+synth = "$flow/results/sky130hd/cfp/base/1_synth.v"
+odb   = "$flow/results/sky130hd/cfp/base/6_final.odb"
+gds   = "$flow/results/sky130hd/cfp/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -74,6 +77,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "The scan chains are stitched in the layout flow. The RTL has the scan ports with scan_out tied low."
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_hclk"]
+reason = "Lockup latch of scan chain 0 where it passes from the hclk flops to the clk flops. It is open while hclk is low, so the first clk flop takes the bit that the last hclk flop launched half a cycle earlier."
 
 # ---------------------------------------------------------------------------
 # Resets
