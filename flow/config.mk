@@ -49,6 +49,10 @@ export ADDER_MAP_FILE        =
 export ABC_AREA              = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7000
 
+# Scan flip-flops are mapped at synthesis (flow/synth.tcl), so that the
+# outline is sized for them.
+export SYNTH_SCRIPT = $(PROJECT)/flow/synth.tcl
+
 # The SRAM wrapper sets the simulation model's VERBOSE parameter, which the
 # Liberty view lacks: slang drops the override instead of stopping.
 export SYNTH_SLANG_ARGS   = -Wno-undefined-param-override
@@ -102,10 +106,12 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_report.tcl
 # Timing repair after the tree runs in POST_CTS_TCL, against the port
 # budgets of the SDC with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT)/flow/padding.tcl
 export POST_CTS_TCL           = $(PROJECT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05
+
+# Port buffers, the tree and its latency balancing (flow/cts.tcl)
+include $(PROJECT)/flow/cts.mk
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -114,3 +120,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 export SKIP_REPORT_METRICS  ?= 0
 export OR_SEED               = 1
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Replacement after the floorplan, stitching by location after global
+# placement (flow/scan.mk replaces POST_FLOORPLAN_TCL)
+include $(PROJECT)/flow/scan.mk

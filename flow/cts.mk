@@ -1,0 +1,12 @@
+# ===========================================================================
+# cts.mk: clock tree settings of cfp_top
+# ===========================================================================
+# flow/cts.tcl applies the conb_1 padding of flow/padding.tcl as well.
+export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
+
+# Root buffer at the clk and hclk ports (empty for none)
+export CFP_CTS_PORT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+
+# Latency balancing after the tree: rounds, and the least step (ns)
+export CFP_CTS_BALANCE_PASSES    ?= 3
+export CFP_CTS_BALANCE_TOLERANCE ?= 0.1

@@ -1,0 +1,217 @@
+# ===========================================================================
+# cts.tcl: clock tree hook, port buffers and latency balancing
+# ===========================================================================
+source $::env(CFP_FLOW_DIR)/padding.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree nodes
+# ---------------------------------------------------------------------------
+# Buffers, inverters and clock gates pass the clock on. Every other pin
+# that a clock reaches is a sink: a register or an SRAM clock.
+proc cfp_clock_input {instance} {
+  set cell [get_property $instance ref_name]
+  if { [string match *lclkp* $cell] } {
+    return [get_pins -of_objects $instance -filter "lib_pin_name==CLK"]
+  }
+  if { [regexp {__(clk)?(buf|inv|dlybuf4s[0-9]+)_[0-9]+$} $cell] } {
+    return [get_pins -of_objects $instance -filter "direction==input"]
+  }
+  return ""
+}
+
+proc cfp_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    return ""
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction==output"]
+}
+
+# ---------------------------------------------------------------------------
+# Root buffer at each clock port
+# ---------------------------------------------------------------------------
+# The clock ports sit on the west edge and the tree's root buffer at the
+# centre of its sinks, so the port's own driver would charge a wire of
+# a millimetre with a 2 ns edge. A strong buffer at the port drives it.
+proc cfp_port_buffer {clock cell} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm [get_name [get_property [get_clocks $clock] sources]]]
+  set core  [$block getCoreArea]
+  set box   [$port getBBox]
+  set dbu   [$block getDbUnitsPerMicron]
+  set x [expr { max([$core xMin], min([$core xMax], [$box xCenter])) / double($dbu) }]
+  set y [expr { max([$core yMin], min([$core yMax], [$box yCenter])) / double($dbu) }]
+  insert_buffer -buffer_cell $cell -net [get_nets [[$port getNet] getName]] -location [list $x $y] \
+    -buffer_name cfp_port_buffer_$clock -net_name ${clock}_port
+}
+
+# ---------------------------------------------------------------------------
+# Latency balancing
+# ---------------------------------------------------------------------------
+# The tree builder balances its gated and free branches by average
+# latency before legalisation, which left 2 ns between the branches at
+# the slow corner. Here every group of sinks on one net is brought to the
+# latest group's mean arrival, with delay cells placed as high in the
+# tree as the groups below allow, so that few cells are needed.
+proc cfp_delay_chain {delay} {
+  set chain {}
+  while { $delay > 0.12 } {
+    set cell ""
+    foreach {name estimate} $::cfp_delay_cells {
+      if { $name ne "sky130_fd_sc_hd__clkbuf_8" && $estimate <= $delay + 0.05 } {
+        set cell $name
+        break
+      }
+    }
+    if { $cell eq "" } {
+      break
+    }
+    lappend chain $cell
+    set delay [expr { $delay - [dict get $::cfp_delay_cells $cell] }]
+  }
+  return $chain
+}
+
+proc cfp_insert_delay {load_pins delay group} {
+  set chain {}
+  if { $group } {
+    lappend chain sky130_fd_sc_hd__clkbuf_8
+    set delay [expr { $delay - [dict get $::cfp_delay_cells sky130_fd_sc_hd__clkbuf_8] }]
+  }
+  lappend chain {*}[cfp_delay_chain $delay]
+
+  set box [[[sta::sta_to_db_pin [lindex $load_pins 0]] getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+  foreach cell $chain {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
+      -buffer_name cfp_delay -net_name cfp_delay_net]
+    set load_pins [get_pins -of_objects $buffer -filter "direction==input"]
+  }
+  return [llength $chain]
+}
+
+proc cfp_by_depth {depth a b} {
+  return [expr { [dict get $depth $a] - [dict get $depth $b] }]
+}
+
+proc cfp_balance {clock tolerance} {
+  estimate_parasitics -placement
+
+  # Sink groups and their mean arrival
+  set groups [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set target 0.0
+  set mean [dict create]
+  dict for {net pins} $groups {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    }
+    dict set mean $net [expr { $sum / [llength $pins] }]
+    set target [expr { max($target, [dict get $mean $net]) }]
+  }
+
+  # Each node needs the least delay of the groups below it.
+  set need   [dict create]
+  set parent [dict create]
+  set input_pin [dict create]
+  dict for {net pins} $groups {
+    set demand [expr { $target - [dict get $mean $net] }]
+    dict set need $net $demand
+    set child $net
+    set driver [cfp_driver [lindex $pins 0]]
+    while { $driver ne "" } {
+      set input [cfp_clock_input [get_cells -of_objects $driver]]
+      if { $input eq "" } {
+        break
+      }
+      set node [get_full_name $input]
+      dict set input_pin $node $input
+      dict set parent $child $node
+      if { ![dict exists $need $node] || [dict get $need $node] > $demand } {
+        dict set need $node $demand
+      }
+      set demand [dict get $need $node]
+      set child $node
+      set driver [cfp_driver $input]
+    }
+  }
+
+  # Delay in front of each node and group, top down: its need less its
+  # parent's. A step within the tolerance is left out, so that small
+  # differences cost no cells at the leaves.
+  set depth [dict create]
+  dict for {name demand} $need {
+    set level 0
+    for { set up $name } { [dict exists $parent $up] } { set up [dict get $parent $up] } {
+      incr level
+    }
+    dict set depth $name $level
+  }
+  set cells 0
+  foreach name [lsort -command [list cfp_by_depth $depth] [dict keys $need]] {
+    set above 0.0
+    if { [dict exists $parent $name] } {
+      set above [dict get $need [dict get $parent $name]]
+    }
+    set delay [expr { [dict get $need $name] - $above }]
+    if { $delay <= $tolerance } {
+      continue
+    }
+    if { [dict exists $input_pin $name] } {
+      incr cells [cfp_insert_delay [dict get $input_pin $name] $delay 0]
+    } else {
+      incr cells [cfp_insert_delay [dict get $groups $name] $delay 1]
+    }
+  }
+  puts [format "cfp_balance %s target %.3f ns, %d delay cells" $clock $target $cells]
+  return $cells
+}
+
+# ---------------------------------------------------------------------------
+# After the tree
+# ---------------------------------------------------------------------------
+# Delay of each cell at the slow corner in front of a tree buffer (ns),
+# longest first. Balancing works at the slow corner, where skew is largest.
+set ::cfp_delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.80
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.46
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.34
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.30
+  sky130_fd_sc_hd__clkbuf_8        0.20
+  sky130_fd_sc_hd__clkbuf_2        0.17
+}
+
+proc cfp_after_tree {} {
+  set_propagated_clock [all_clocks]
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+
+  foreach clock {clk hclk} {
+    if { $::env(CFP_CTS_PORT_BUFFER) ne "" } {
+      cfp_port_buffer $clock $::env(CFP_CTS_PORT_BUFFER)
+    }
+    for { set pass 0 } { $pass < $::env(CFP_CTS_BALANCE_PASSES) } { incr pass } {
+      if { [cfp_balance $clock $::env(CFP_CTS_BALANCE_TOLERANCE)] == 0 } {
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# ORFS calls clock_tree_synthesis right after this hook and legalises
+# next, so the steps that need the built tree run in a wrapper around it.
+if { [info commands cfp_tree_builder] eq "" } {
+  rename clock_tree_synthesis cfp_tree_builder
+  proc clock_tree_synthesis { args } {
+    cfp_tree_builder {*}$args
+    cfp_after_tree
+  }
+}
