@@ -12,15 +12,18 @@ export CFP_PLACED_TOLERANCE = 12
 # Core width over height (flow/outline.py). The macros fix 1366.2 um of
 # the height, so this ratio sets the three channels across the columns:
 # 1.40 gives about 25 um on the current RTL, 1.5 would give 8.8 um.
-export CFP_ASPECT ?= 1.40
+export CFP_ASPECT ?= 1.45
 
 # Macro arrangement: grid (three by three, R0) or spine (R90 columns)
 export FLOORPLAN_STYLE ?= spine
 
-# Spine: channels at the core's east and west edges and between the two
-# columns of each pair (um); the spine takes the rest of the width
-export CFP_EDGE_CHANNEL ?= 24
-export CFP_PAIR_CHANNEL ?= 24
+# Spine: channels at the core's west and east edges and between the two
+# columns of each pair (um); the spine takes the rest of the width. The
+# write-back FIFO's read capture and output staging sit in the east edge
+# channel and need more rows there than the line buffer needs in the west.
+export CFP_EDGE_CHANNEL      ?= 18
+export CFP_EDGE_CHANNEL_EAST ?= 24
+export CFP_PAIR_CHANNEL      ?= 18
 
 # Soft blockages in the channels between macro rows (1) or none (0), and
 # in the south and north core-edge channels across the macro columns

@@ -112,14 +112,15 @@ if { $::env(FLOORPLAN_STYLE) eq "grid" } {
   set macro_w $sram_h
   set macro_h $sram_w
   set edge_x    [expr {double($::env(CFP_EDGE_CHANNEL))}]
+  set east_x    [expr {double($::env(CFP_EDGE_CHANNEL_EAST))}]
   set pair_x    [expr {double($::env(CFP_PAIR_CHANNEL))}]
-  set spine_w   [expr {$core_w - 4 * $macro_w - 2 * $edge_x - 2 * $pair_x}]
+  set spine_w   [expr {$core_w - 4 * $macro_w - $edge_x - $east_x - 2 * $pair_x}]
   set channel_y [expr {($core_h - 2 * $macro_h) / 3.0}]
 
   set column_x(0) [snap_x [expr {$core_x0 + $edge_x}]]
   set column_x(1) [snap_x [expr {$core_x0 + $edge_x + $macro_w + $pair_x}]]
-  set column_x(3) [snap_x [expr {$core_x1 - $edge_x - $macro_w}]]
-  set column_x(2) [snap_x [expr {$core_x1 - $edge_x - 2 * $macro_w - $pair_x}]]
+  set column_x(3) [snap_x [expr {$core_x1 - $east_x - $macro_w}]]
+  set column_x(2) [snap_x [expr {$core_x1 - $east_x - 2 * $macro_w - $pair_x}]]
 
   # The ring's lower bars (vssd1 centred 2.23 um, vccd1 5.63 um above the
   # macro's edge) lie on a VGND and a VPWR met5 strap.
@@ -129,8 +130,8 @@ if { $::env(FLOORPLAN_STYLE) eq "grid" } {
     set y [expr {$core_y0 + $channel_y + $row * ($macro_h + $channel_y)}]
     set row_y($row) [expr {$strap_y0 + $strap_pitch * round(($y - $strap_y0) / $strap_pitch)}]
   }
-  puts [format "macro_place: spine %.2f um, channels %.2f (edge) %.2f (pair) %.2f (rows)" \
-    $spine_w $edge_x $pair_x $channel_y]
+  puts [format "macro_place: spine %.2f um, channels %.2f and %.2f (edges) %.2f (pair) %.2f (rows)" \
+    $spine_w $edge_x $east_x $pair_x $channel_y]
 
   # Line buffer west (slot 0 inner, slot 1 outer), prefetch FIFO in the
   # inner east column beside the persistence unit, write-back FIFO outside
