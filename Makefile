@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 CHECK_LOGS = python3 flow/check_logs.py $(LOGS) $(REPORTS)
 
 .PHONY: lib synth floorplan place groute cts route final groute-probe picture \
-        check-cells check-floorplan early ci clean-flow
+        check-cells check-floorplan early ci clean-flow signoff
 
 # ---------------------------------------------------------------------------
 # Approved cells, SRAM run-time views and wire RC
@@ -132,3 +132,23 @@ ci:
 	$(MAKE) check-floorplan
 	bash tests/run_checks.sh
 	$(MAKE) early
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The level from a clean flow folder to GDS, the sign-off command, then the
+# project's own checks on the final layout. Both run even if one fails.
+signoff:
+	signoff lock
+	$(MAKE) clean-flow
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) groute
+	$(MAKE) route
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/cfp.toml -D flow=$(FLOW_WORK) --out $(BUILD)/signoff || status=1; \
+	bash scripts/own_checks.sh $(FLOW_WORK) $(BUILD)/signoff || status=1; \
+	exit $$status
