@@ -172,7 +172,8 @@ set_false_path -hold -from [get_ports rst_n]
 # clk and hclk crossings
 # ---------------------------------------------------------------------------
 set first_stages [get_pins {*_sync?meta*/D}]
-set held_words   [get_pins {*commit_data*/CLK *status_data*/CLK *status_fresh*/CLK}]
+set committed    [get_pins {*commit_data*/CLK}]
+set snapshot     [get_pins {*status_data*/CLK *status_fresh*/CLK}]
 
 # The first stage of each two-flop synchronizer (cfp_sync) samples the other
 # clock. Its wire is bounded to one core period, less than the two cycles
@@ -185,9 +186,12 @@ set_false_path -hold -to $first_stages
 # follows the synchronized request, and the status snapshot (clk) is held
 # while the register file reads it after the synchronized acknowledge. Both
 # are bounded like the synchronizers.
-set_max_delay 12.5 -ignore_clock_latency -from $held_words
-# The held words are stable whenever they are read, so they have no hold check.
-set_false_path -hold -from $held_words
+set_max_delay 12.5 -ignore_clock_latency -from $committed -to [get_clocks clk]
+set_max_delay 12.5 -ignore_clock_latency -from $snapshot -to [get_clocks hclk]
+# The held words are stable whenever the other clock reads them, so those
+# paths have no hold check.
+set_false_path -hold -from $committed -to [get_clocks clk]
+set_false_path -hold -from $snapshot -to [get_clocks hclk]
 
 # Chain 0 passes from the hclk flops to the clk flops through the lockup
 # latch, which the layout flow adds. Outside the shift mode the two clocks
