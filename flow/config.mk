@@ -98,6 +98,9 @@ export GPL_TIMING_DRIVEN      ?= 1
 # handling of the SRAMs), after a legal detailed placement.
 export ENABLE_DPO             = 0
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT)/flow/padding.tcl
+# Cells at the packed south end of the spine, and 13 um wide enable scan
+# flops, can need more than the default 500 sites to find a free site.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 400}
 export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_report.tcl
 
 # ---------------------------------------------------------------------------

@@ -191,7 +191,9 @@ proc cfp_after_tree {} {
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
+  # Tree buffers next to the packed spine or a narrow channel may have to
+  # move further than the default 500 sites to find a free site.
+  detailed_placement -max_displacement {1000 400}
 
   foreach clock {clk hclk} {
     if { $::env(CFP_CTS_PORT_BUFFER) ne "" } {

@@ -25,6 +25,12 @@ export CFP_EDGE_CHANNEL      ?= 18
 export CFP_EDGE_CHANNEL_EAST ?= 24
 export CFP_PAIR_CHANNEL      ?= 18
 
+# Shares of the height that the macro rows leave, for the south, middle and
+# north channels. The south channel carries the AHB-Lite nets from the west
+# pins and the frame buses between the south pins and the east columns, and
+# overflowed first (run spine-18), while the north channel carries little.
+export CFP_ROW_CHANNELS ?= 10 6 3
+
 # Soft blockages in the channels between macro rows (1) or none (0), and
 # in the south and north core-edge channels across the macro columns
 export CFP_CHANNEL_BLOCKAGE ?= 1

@@ -5,7 +5,8 @@
 # flow's global route, the overflow left, the congestion picture and the
 # slack with global-route parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(CFP_PROBE_STAGE)] ? $::env(CFP_PROBE_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 source $::env(CFP_FLOW_DIR)/pre_global_route.tcl
 
 global_route -allow_congestion -congestion_iterations 30 -verbose \

@@ -115,7 +115,14 @@ if { $::env(FLOORPLAN_STYLE) eq "grid" } {
   set east_x    [expr {double($::env(CFP_EDGE_CHANNEL_EAST))}]
   set pair_x    [expr {double($::env(CFP_PAIR_CHANNEL))}]
   set spine_w   [expr {$core_w - 4 * $macro_w - $edge_x - $east_x - 2 * $pair_x}]
-  set channel_y [expr {($core_h - 2 * $macro_h) / 3.0}]
+  # The height left by the macros is shared by the south, middle and north
+  # channels in the ratios of CFP_ROW_CHANNELS.
+  lassign $::env(CFP_ROW_CHANNELS) south_share middle_share north_share
+  set shares    [expr {double($south_share + $middle_share + $north_share)}]
+  set spare_y   [expr {$core_h - 2 * $macro_h}]
+  set south_y   [expr {$spare_y * $south_share / $shares}]
+  set middle_y  [expr {$spare_y * $middle_share / $shares}]
+  set channel_y $middle_y
 
   set column_x(0) [snap_x [expr {$core_x0 + $edge_x}]]
   set column_x(1) [snap_x [expr {$core_x0 + $edge_x + $macro_w + $pair_x}]]
@@ -127,11 +134,11 @@ if { $::env(FLOORPLAN_STYLE) eq "grid" } {
   set strap_y0 [expr {$core_y0 + $::env(CFP_MET5_OFFSET) - 2.23}]
   set strap_pitch $::env(CFP_MET5_PITCH)
   foreach row {0 1} {
-    set y [expr {$core_y0 + $channel_y + $row * ($macro_h + $channel_y)}]
+    set y [expr {$core_y0 + $south_y + $row * ($macro_h + $middle_y)}]
     set row_y($row) [expr {$strap_y0 + $strap_pitch * round(($y - $strap_y0) / $strap_pitch)}]
   }
-  puts [format "macro_place: spine %.2f um, channels %.2f and %.2f (edges) %.2f (pair) %.2f (rows)" \
-    $spine_w $edge_x $east_x $pair_x $channel_y]
+  puts [format "macro_place: spine %.2f um, channels %.2f and %.2f (edges) %.2f (pair) %.2f, %.2f and %.2f (south, middle, north)" \
+    $spine_w $edge_x $east_x $pair_x $south_y $middle_y [expr {$spare_y - $south_y - $middle_y}]]
 
   # Line buffer west (slot 0 inner, slot 1 outer), prefetch FIFO in the
   # inner east column beside the persistence unit, write-back FIFO outside

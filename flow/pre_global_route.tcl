@@ -15,3 +15,16 @@ set_global_routing_layer_adjustment met4 0.10
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Clock trunks without the tree's double-spacing rule
+# With the rule, global routing of the congested spine restarted its
+# overflow rounds each time it dropped the rule from a few more trunks
+# (110 rounds in 55 minutes on run spine-11-cts, unfinished).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 930 "pre_global_route.tcl: non-default rule taken off $ndr_nets clock nets"
