@@ -105,6 +105,17 @@ and 7 for K = 5. Its CORDIC takes 12 iterations and its divider 8 quotient
 bits, about 20 carry chains of 22 to 26 bits, so seven cycles is the shortest
 budget that fits the slow corner. K = 7 would leave six and is not supported.
 
+With eight cycles most stages hold two CORDIC iterations or two divider
+levels. The direction of an iteration is the sign of the previous one's y,
+so two carry chains and a sign broadcast to 42 bits would lie in series.
+Each two-step stage therefore forms the second step for both possible
+directions of the first, in carry-save form with one carry chain each, and
+the first step's sign only selects. y is held as its sign and its one's
+complement magnitude, so that no register output drives a whole row. The
+results are the same bits as the plain iterations. At synthesis every
+stage of the unit has 5.0 to 6.3 ns of slack at the slow corner against
+1.4 to 4.2 ns before, for about 29,000 um2 more (runs/closure.rst).
+
 Settings change only at a frame boundary. The frame-start flag travels with
 its pixel, and each unit copies its own settings when that pixel reaches it.
 The core copy of the configuration is loaded only while no frame-start pixel

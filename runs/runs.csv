@@ -21,3 +21,9 @@ spine-12,spine,global route (probe),-20.344,-882.474,-2.056,0.131,-6.994,34111,,
 spine-13,spine,global route (probe),-15.858,-1263.289,2.803,-0.308,-2.22,45165,,325034,48041,"spine-11 at 1.45 on the same netlist (channels across 17 um, spine 293 um)"
 synth-k5,,synthesis,,,,,,,,316681,48839,"K = 5 on RTL 9e8c100 (three-stage lateral, radix-4 divider), for the choice of K (runs/sizing.rst)"
 synth-k3,,synthesis,,,,,,,,282497,42388,"K = 3 on the same RTL (chosen, runs/sizing.rst)"
+spine-14,spine,global route (probe),-8.03,-790.601,2.928,0.087,-2.071,25115,,319191,47400,"spine-11 netlist, edge channels 14 um (rows 10 um, untapped)"
+spine-15,spine,global route (probe),-4.71,-565.539,3.287,0.131,-1.19,23571,,318842,47374,"spine-11 netlist, edge channels 14 um, pair channels 18 um"
+spine-16,spine,place,-5.423,-138.773,1.473,0.081,1.877,,,357290,48843,"scan flops at synthesis (RTL 0cc2baf), edge and pair channels 18 um, 1.40; the tree's legalization failed (DPL-0036, 9 clock cells in the east edge channel)"
+spine-17,spine,place,-1.433,-72.129,1.357,0.075,1.763,,,352516,48226,"spine-16 at 1.45; the tree's legalization failed (DPL-0036, 12 cells)"
+spine-11-cts,spine,cts,-8.44,-572.132,2.684,0.031,1.421,,,360735,49994,spine-11 placed database through the stock tree and post-tree repair; global route with congestion allowed stopped by hand after 55 minutes and 110 overflow iterations
+spine-18,spine,cts,-2.641,-28.957,4.007,0.04,2.104,,,401918,55313,"pass 2: RTL 10b2710 (velocity unit restructured), scan flops at synthesis, 1.45, edge channels 18 and 24 um, pair 18 um, own tree"

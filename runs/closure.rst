@@ -1,0 +1,156 @@
+.. ===========================================================================
+.. closure.rst: runs from the velocity unit to the first routed pass
+.. ===========================================================================
+
+==========================================================
+Huelva-CFP color-flow post-processor: closure runs
+==========================================================
+
+1  Starting point
+=================
+
+Run spine-11 (RTL 0cc2baf, ``make ci`` build) was placed at -6.00 ns of
+setup slack at the slow corner, with 48,253 of global-route overflow at the
+probe. These runs took it to a clock tree, scan chains and global routing.
+Every run below used the same flow scripts as the commit named with it, at
+a fixed thread count (4 for the floorplan runs, 8 for the passes).
+
+2  Timing repair on the placed database
+=======================================
+
+``repair_timing -setup`` on the placed database of spine-11 (128 s, 8
+threads) moved the slow-corner WNS from -6.00 to -1.23 ns and the TNS from
+-290.4 to -60.0 ns, for 0.2% of area, and the worst endpoint stayed in the
+first CORDIC stage. The flow alone could not close the stage, so the RTL was
+changed (section 3).
+
+A delay target for ABC was tried as well. The stock ABC scripts take none,
+so ABC recovers area on every path up to the deepest one in the block. With
+``map -D`` the 21-bit adder of a small test was slower at the slow corner
+(6.88 ns against 3.86 ns with the stock area script, which resizes after
+mapping), so the stock script stays.
+
+3  Velocity unit
+================
+
+In each two-iteration stage the second iteration's direction is the sign of
+the first one's y, so two 21-bit carry chains and a 42-bit sign broadcast
+were in series. The unit now forms the second iteration for both directions
+in carry-save form and selects with the first sign, holds y as a sign and a
+one's complement magnitude, and treats the divider's paired levels the same
+way (RTL commit 10b2710). It gives the same bits for any register contents:
+a SAT proof of each CORDIC stage against the former code, 500,000 vectors
+from the unit's model at STAGES 7, 8 and 9, and the block bench (16 of 16,
+mutants 29 of 30 and 20 of 20, coverage 100% of lines, run signoff-rtl2).
+The table gives the worst slack into each register bank at synthesis, slow
+corner, with no wire load (unit synthesized alone).
+
+.. table:: Slack at synthesis by stage, STAGES = 8 (ns)
+
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+   Last step   1      3      5      7      9      11     12     14
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+   before      4.16   1.36   1.59   1.95   2.23   2.26   3.58   3.40
+   after       6.03   5.32   5.27   5.55   5.46   4.98   5.34   6.33
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+
+The unit grew from 9,233 cells and 59,626 um2 to 15,537 cells and
+88,691 um2 (typical Liberty area), and the block from 42,915 to 49,796
+cells at synthesis. After placement (run spine-18) the worst functional
+endpoint has +0.46 ns. The only placed miss is a scan data input
+(``u_lateral.u_line_buffer.g_start[1].word[7]`` SCD, -0.34 ns), which the
+flow times at the core period because it leaves scan_en free. Sign-off
+times it in the shift mode at 50 ns.
+
+4  Channels and taps
+====================
+
+spine-14 and spine-15 repeated spine-11's placement on the same netlist
+with narrower channels. At 14 um edge channels the overflow at the probe
+fell from 48,253 to 25,115, and with 18 um pair channels as well to
+23,571. The edge channels then had rows of 10 um, which tapcell leaves
+without a tap (the early run failed tapped_rows at 5.0% and taps at 983
+cells), so flow/tapcell.tcl adds one tap to each row under 14 um.
+
+With the scan flops in (section 5), spine-16 and spine-17 failed detailed
+placement (DPL-0036). The first version put the added tap in the middle of
+the row, which left two pieces of about 6.8 um in the 14 um rows, and a
+scan flop (sdfxtp_1) is 9.66 um wide. The tap now stands at the row's outer
+end. After that the tree's legalization still failed on nine clock cells in
+the east edge channel, where the write-back FIFO's read capture and output
+staging sit (10,426 um2 of cells there against 5,438 in the west one), so
+the east edge channel went back to 24 um and the west one stays at 18 um.
+
+.. table:: Channel runs (slow corner, ns)
+
+   ========  ===========  ======  ========  ==========  ========  ===================
+   Run       Edge / pair  Aspect  Overflow  WNS placed  WNS probe  Result
+   ========  ===========  ======  ========  ==========  ========  ===================
+   spine-11  24 / 24      1.40    48,253    -6.00       -10.14    reference
+   spine-14  14 / 24      1.40    25,115    -2.17       -8.03     untapped rows
+   spine-15  14 / 18      1.40    23,571    -1.24       -4.71     untapped rows
+   spine-16  18 / 18      1.40    n/a       -5.42       n/a       tree not legal
+   spine-17  18 / 18      1.45    n/a       -1.43       n/a       tree not legal
+   ========  ===========  ======  ========  ==========  ========  ===================
+
+5  Scan flops at synthesis
+==========================
+
+The scan chains are stitched in the layout flow, but the flip-flops become
+their scan twins at synthesis (flow/synth.tcl, flow/scan_cells.v), with SCE
+on scan_en and SCD on the flop's own output until stitching. The area at
+synthesis, and with it the outline, then holds the scan flops. Swapped
+after the floorplan instead, they added 28,418 um2 to a spine that was
+already 78% full (4,534 flops), and the tree could not be legalized. On
+the RTL of 0cc2baf the cell area at synthesis rose from 283,829 to 312,247
+um2. With the velocity unit of section 3 it is 342,835 um2 (49,796 cells),
+and the outline at 1.45 is 2098.06 x 1447.04 um for the core.
+
+The chains are six of 755 or 756 flops (4,534 in all, 286 on hclk), with
+one lockup latch, zero flops left out, and no chain ending on a
+synchronizer's first stage. The shift simulation (tests/scan/run.sh) passed
+on the placed and the clock-tree databases of that run, 0 of 96 bits wrong
+per chain, and failed on a wrong chain length.
+
+6  Clock tree
+=============
+
+The stock tree on spine-11 put the gated branches' mean latencies between
+5.4 and 7.1 ns at the slow corner, and the ungated registers behind eleven
+delay buffers, for 2.04 ns of skew (scripts/clock_report.tcl). The tree
+step (flow/cts.tcl) puts a clkbuf_16 at the clk and hclk ports, since the
+port driver had charged a millimetre of wire, and then balances the nets'
+mean latencies with delay cells from the approved list. On the same
+placement the skew fell to 0.66 ns, and on run spine-18 it is 0.358 ns
+(slow) and 0.161 ns (fast) on clk, 0.025 and 0.027 ns on hclk, with 297
+hold buffers. Its first attempt stopped when the legalization after the
+tree found no site for two clock cells (delaybuf_24_clk,
+clkbuf_leaf_3_clk) within the default 500 sites, so that legalization now
+allows 1000 by 400 um.
+
+7  Global route of spine-18
+===========================
+
+spine-18 is the first pass with all of the above: RTL 10b2710, scan flops
+at synthesis, 1.45, edge channels 18 and 24 um, pair channels 18 um, the
+own tree. After the tree the worst functional path was the AHB-Lite read
+from hsel to hrdata (-2.64 ns, hold repair had put a delay cell on the
+hsel input), the core clock -0.16 ns.
+
+Its global route did not converge: the overflow stood at 28,920, 25,769
+and 26,840 after 5, 10 and 15 rounds, and the run was stopped. Of the last
+report's overflow, 22,581 was on nets pushed over the macros, most of it
+over the lower row (y below 700 um), and the overflow in free cells lay at
+the south end of the spine (1,897 below y = 100 um, 2,054 at x = 900 to
+1000 um, where the register block and the stream pins are). The south
+channel carries the AHB-Lite nets from the west pins and the frame buses
+between the south pins and the east columns, and it was as narrow as the
+others (26.95 um). In the run before (spine-11-cts), global routing with
+the tree's double-spacing rule on the trunks restarted its overflow rounds
+each time it dropped the rule from a few more nets, and was stopped after
+110 rounds in 55 minutes.
+
+The next pass shares the height left by the macros 10 : 6 : 3 between the
+south, middle and north channels (45.4, 24.1 and 11.4 um after snapping to
+the met5 straps), and takes the non-default rule off the clock nets before
+global routing.
