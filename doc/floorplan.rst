@@ -9,12 +9,12 @@ Huelva-CFP color-flow post-processor: floorplan
 1  Overview
 ===========
 
-``cfp_top`` is a rectangular block of 2038.26 x 1463.36 um on sky130hd.
+``cfp_top`` is a rectangular block of 2118.30 x 1468.80 um on sky130hd.
 Its eight SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8) stand turned a quarter
 in four columns of two, two columns on each side of a central spine that
 holds the datapath. Signals use met1 to met4, and the supply grid met4 and
 met5. The SRAMs block met1 to met4 over their whole area, so every signal
-wire lies in the 22% of the core that the macros leave free.
+wire lies in the 25% of the core that the macros leave free.
 
 The flow is OpenROAD-flow-scripts (settings in the flow folder, floorplan
 choices in its floorplan.mk). The outline follows from synthesis, and the
@@ -25,39 +25,42 @@ script, so a resized core needs no hand edits.
 ==========
 
 The core is sized so that the standard cells at synthesis take 45% of the
-core less the macros. Its width to height (CFP_ASPECT) is 1.40. The macros
+core less the macros. The flip-flops are mapped to their scan twins at
+synthesis, so this area holds the scan flops that the chains need (runs
+closure, section 5). Its width to height (CFP_ASPECT) is 1.45. The macros
 fill 1366.20 um of the height whatever the cell count, so the ratio sets
 the three channels across the columns, which carry every net between the
-spine and the outer pins: 1.50 would leave them 8.8 um on the current RTL
-and 1.45 leaves 17.0 um, while 1.40 gives about 25 um for a spine of
-256 um. Height and width are then rounded to the row (2.72 um) and site
-(0.46 um) pitch, and the die adds a margin of 10.12 um (22 sites) in x and
-10.88 um (4 rows) in y for the pins. The table below gives the derivation
-for the current RTL.
+spine and the outer pins: at 1.50 they would have 17.2 um together, at
+1.45 they have 80.8 um, which section 4 shares out. Height and width are
+then rounded down to the row (2.72 um) and site (0.46 um) pitch, and the
+die adds a margin of 10.12 um (22 sites) in x and 10.88 um (4 rows) in y
+for the pins. The table below gives the derivation for the current RTL.
 
 .. table:: Outline derivation
 
    ==========================================  ======================  ==============
    Quantity                                    Value                   Source
    ==========================================  ======================  ==============
-   standard-cell area at synthesis             283,829 um2             Yosys stat
-   standard cells at synthesis                 42,915
+   standard-cell area at synthesis             342,835 um2             Yosys stat
+   standard cells at synthesis                 49,796
+   scan flip-flops among them                  4,534                   flow/synth.tcl
    SRAM area, 8 x 683.10 x 416.54 um           2,276,308 um2           SRAM LEF
-   core area, cells / 0.45 + SRAMs             2,907,038 um2
-   core height, sqrt(area / 1.4)               1440.99 um
-   core height, 530 rows                       1441.60 um
-   core width, 1.4 x height, 4387 sites        2018.02 um
-   core area as drawn                          2,909,178 um2
+   core area, cells / 0.45 + SRAMs             3,038,163 um2
+   core height, 532 rows                       1447.04 um
+   core width, 4561 sites                      2098.06 um
+   core area as drawn                          3,035,977 um2
    core origin                                 (10.12, 10.88) um
-   die                                         2038.26 x 1463.36 um
-   cells over core less SRAMs                  44.85%
-   cells and SRAMs over core                   88.00%
+   die                                         2118.30 x 1468.80 um
+   cells over core less SRAMs                  45.13%
+   cells and SRAMs over core                   86.27%
    ==========================================  ======================  ==============
 
 Until the RTL is frozen the outline is recomputed after every synthesis
-(flow/outline.py). A committed flow/outline.mk then fixes it.
+(flow/outline.py). A committed flow/outline.mk then fixes it. The rounding
+down puts the figure 0.13 points above 45%, within the 0.5 points that
+the utilization check (scripts/utilization.tcl) allows.
 
-After placement the cells cover 52.8% of the core less macros, taps and
+After placement the cells cover 49.4% of the core less macros, taps and
 the resizer's buffers included (section 7).
 
 3  Macro arrangement
@@ -82,14 +85,14 @@ and 2, and the rows 0 (south) and 1 (north).
    =================================  ======  ===  =======  =========  ========
    Instance (role)                    Column  Row  Orient   x (um)     y (um)
    =================================  ======  ===  =======  =========  ========
-   u_lateral ... g_slot[1].u_high     0       0    R90      34.04      35.85
-   u_lateral ... g_slot[1].u_low      0       1    R90      34.04      743.05
-   u_lateral ... g_slot[0].u_high     1       0    MXR90    474.72     35.85
-   u_lateral ... g_slot[0].u_low      1       1    MXR90    474.72     743.05
-   u_prefetch.u_ram_high              2       0    R90      1147.24    35.85
-   u_prefetch.u_ram_low               2       1    R90      1147.24    743.05
-   u_writeback.u_ram_high             3       0    MXR90    1587.46    35.85
-   u_writeback.u_ram_low              3       1    MXR90    1587.46    743.05
+   u_lateral ... g_slot[1].u_high     0       0    R90      28.06      56.25
+   u_lateral ... g_slot[1].u_low      0       1    R90      28.06      763.45
+   u_lateral ... g_slot[0].u_high     1       0    MXR90    462.76     56.25
+   u_lateral ... g_slot[0].u_low      1       1    MXR90    462.76     763.45
+   u_prefetch.u_ram_high              2       0    R90      1233.26    56.25
+   u_prefetch.u_ram_low               2       1    R90      1233.26    763.45
+   u_writeback.u_ram_high             3       0    MXR90    1667.50    56.25
+   u_writeback.u_ram_low              3       1    MXR90    1667.50    763.45
    =================================  ======  ===  =======  =========  ========
 
 The script finds the eight instances by their master and takes the role
@@ -106,21 +109,35 @@ The turned macros take 4 x 416.54 = 1666.16 um of the core's width and
 
 .. table:: Channel widths
 
-   ==============================  ===========  ==================================
+   ==============================  ===========  ======================================
    Channel                         Width (um)   Derivation
-   ==============================  ===========  ==================================
-   west and east core edge         24           outer read pins and their flops
-   within each column pair         24           write pins and buses
-   spine                           255.86       2018.02 - 1666.16 - 4 x 24
-   south core edge                 24.97        (1441.60 - 1366.20) / 3, snapped
-   between the rows                24.10        the same
-   north core edge                 26.33        the same
-   ==============================  ===========  ==================================
+   ==============================  ===========  ======================================
+   west core edge                  18           outer read pins and their flops
+   east core edge                  24           write-back read capture and staging
+   within each column pair         18           write pins and buses
+   spine                           353.90       2098.06 - 1666.16 - 18 - 24 - 2 x 18
+   south core edge                 45.37        10/19 of 80.84, snapped
+   between the rows                24.10        6/19 of 80.84, snapped
+   north core edge                 11.37        3/19 of 80.84, snapped
+   ==============================  ===========  ======================================
+
+The vertical channels were 24 um until run spine-11. At 14 um on the same
+netlist the overflow at the probe halved (runs closure, section 4), but a
+14 um channel has rows of 10 um, and a scan flop (9.66 um) no longer fits
+beside a tap. At 18 um the write-back FIFO's cells in the east channel
+(10,426 um2, twice the west one's) left no site for the clock tree's
+buffers, so that channel stays at 24 um. The south channel carries the
+AHB-Lite nets from the west pins and the frame buses between the south
+pins and the east columns, and overflowed first (run spine-18), so the
+height left by the macros is shared 10 : 6 : 3 between the south, middle
+and north channels (CFP_ROW_CHANNELS).
 
 The rows are snapped to the met5 straps (section 6), which moves each row
-by up to 3.4 um from an even split. Rows stop 4 um short of every macro
-(MACRO_PLACE_HALO), so every channel keeps its cell rows at least 14 um
-wide and every cell is within 15 um of a well tap.
+by up to 3.4 um from the shares. Rows stop 4 um short of every macro
+(MACRO_PLACE_HALO). tapcell leaves rows under 14 um without a tap, so
+flow/tapcell.tcl puts one at the outer end of each of them, where it
+leaves the rest of the row whole for a scan flop. Every cell is then
+within 15 um of a well tap.
 
 Soft placement blockages cover the channel between the rows of each column
 pair, the channel within each pair, and the south and north core-edge
@@ -164,11 +181,11 @@ by name.
    Interface, in order                                        x from     x to
                                                               (um)       (um)
    =========================================================  =========  =========
-   s_corr_tdata[0:63], tvalid, tready, tlast, tuser            900.45    962.09
-   s_bmode_tdata[0:15], tvalid, tready, tlast, tuser           963.93    981.41
-   s_frd_tdata[0:63], tvalid, tready                           983.25    1043.05
-   m_fwr_tdata[0:63], tvalid, tready                           1044.89   1104.69
-   m_color_tdata[0:31], tvalid, tready, tlast, tuser           1106.53   1138.73
+   s_corr_tdata[0:63], tvalid, tready, tlast, tuser            940.47    1002.11
+   s_bmode_tdata[0:15], tvalid, tready, tlast, tuser           1003.95   1021.43
+   s_frd_tdata[0:63], tvalid, tready                           1023.27   1083.07
+   m_fwr_tdata[0:63], tvalid, tready                           1084.91   1144.71
+   m_color_tdata[0:31], tvalid, tready, tlast, tuser           1146.55   1178.75
    =========================================================  =========  =========
 
 .. table:: West edge, south to north (met3, pin centres)
@@ -189,7 +206,7 @@ The 104 west pins take 210 um. The routed abstract must keep these
 positions exactly.
 
 The registers of u_regs (279 flops, hrdata included) are fixed in an even
-grid of 130 x 230 um at the spine's south-west corner, at the height of
+grid of 200 x 230 um, on every other row, at the spine's south-west corner, at the height of
 the west pins, before global placement and legalised with the rest
 (flow/regs_place.tcl). The west edge beside the pins is the read channel
 of column 0, so the block cannot stand beside them. Left free, the placer
@@ -230,30 +247,29 @@ its unturned macros have the bars upright.
 7  Figures after placement
 ==========================
 
-The table gives the placed block as ``make ci`` leaves it, timed with ideal
-clocks and placement parasitics at the slow and fast corners, and the same
-block after ``make groute-probe``. The hold misses are the removal checks of
-the AHB reset synchronizer from hresetn (minimum input delay 0), which hold
-repair after the clock tree covers. The worst setup path is inside the
-first CORDIC step of the velocity unit (a carry chain of about 55 gates
-from ``u_persistence.out_re``), not between units.
+The table gives the placed block of run spine-19 (commit eaf75c8, with the
+register grid of 130 x 230 um on every row), timed with ideal clocks and placement parasitics at
+the slow and fast corners, and its global route after the clock tree. The
+worst placed endpoint is a scan data input, which the flow times at the
+core period because it leaves scan_en free (sign-off times it in the shift
+mode). The worst functional endpoint is the read select of one line-buffer
+SRAM.
 
 .. table:: Placed figures
 
-   ======================================  ==============
+   ======================================  =================
    Figure                                  Value
-   ======================================  ==============
-   standard cells (no taps)                48,017
-   standard-cell area                      325,291 um2
-   cells over core less macros (placed)    52.8%
-   setup WNS / TNS, slow                   -6.00 / -290.4 ns
-   setup WNS, fast                         4.38 ns
-   hold WNS, slow / fast                   -0.35 / -0.11 ns
-   SRAM read path slack, slow              2.07 ns
-   global-route overflow (probe)           48,253
-   setup WNS, slow, global route           -10.14 ns
-   SRAM read path slack, global route      0.12 ns
-   ======================================  ==============
+   ======================================  =================
+   standard cells (no taps)                53,710
+   standard-cell area                      375,292 um2
+   cells over core less macros (placed)    49.4%
+   setup WNS / TNS, slow                   -0.56 / -0.60 ns
+   setup WNS, slow, functional endpoints   -0.04 ns
+   setup WNS, fast                         1.28 ns
+   hold WNS, slow / fast                   0.63 / 0.17 ns
+   SRAM read path slack, slow              2.20 ns
+   global-route overflow after the tree    26,181 (15 rounds)
+   ======================================  =================
 
 8  Arrangements compared
 ========================

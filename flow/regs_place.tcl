@@ -45,7 +45,11 @@ foreach inst [$block getInsts] {
 # One register's bits share a column of the grid
 set row_h   2.72
 set site_w  0.46
-set rows    [expr {int($regs_h / $row_h)}]
+# Every other row only, so that the register block's logic and its nets
+# have room between the flops (the solid columns of run spine-19 were the
+# worst congestion at the spine's south end).
+set row_step 2
+set rows    [expr {int($regs_h / ($row_step * $row_h))}]
 set columns [expr {int(ceil([llength $registers] / double($rows)))}]
 set pitch_x [expr {$regs_w / $columns}]
 # Each cell takes the orientation of its row, so its rails meet the grid
@@ -58,7 +62,7 @@ set index 0
 foreach entry [lsort -dictionary -index 0 $registers] {
   set inst [lindex $entry 1]
   set x [expr {round($site_w * round(($x0 + ($index / $rows) * $pitch_x) / $site_w) * $dbu)}]
-  set y [expr {[$core yMin] + round(($index % $rows) * $row_h * $dbu)}]
+  set y [expr {[$core yMin] + round(($index % $rows) * $row_step * $row_h * $dbu)}]
   $inst setOrient $row_orient($y)
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM

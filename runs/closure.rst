@@ -154,3 +154,34 @@ The next pass shares the height left by the macros 10 : 6 : 3 between the
 south, middle and north channels (45.4, 24.1 and 11.4 um after snapping to
 the met5 straps), and takes the non-default rule off the clock nets before
 global routing.
+
+8  Global route of spine-19
+===========================
+
+spine-19 is spine-18 with those two changes (commit eaf75c8). Its first
+detailed placement failed on two enable scan flops (13.3 um wide) at the
+packed south end of the spine, so the placement stages now allow 1000 by
+400 um of displacement. After the tree the slow-corner WNS was -1.32 ns
+(TNS -13.8 ns), hold +0.050 ns at the fast corner with 217 hold buffers.
+
+The row shares did not help: after 15 rounds the first 20,000 markers held
+26,181 of overflow against 26,840 on spine-18, and after 30 rounds the
+router ended with the figures below. The run was stopped in its repair.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Total           584812        430671           73.64%            21 / 19 / 50746
+   [INFO GRT-0018] Total wirelength: 4232487 um
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+The nets over the east macros connect the spine with the east pair
+channel, where the prefetch and write-back FIFOs' write pins face each
+other. Each FIFO writes the high half of its word into the row 0 macro and
+the low half into the row 1 macro, so about 80 upright nets (two 32-bit
+halves, two addresses and their controls) enter that channel at each row,
+against about 58 tracks on met2 and met4 in 18 um. The west pair shares one
+write bus between its facing macros and needs half of that. The register
+block's grid, 84 flops high in four solid columns at the spine's
+south-west corner, held 1,462 of the markers in free cells at the south
+end.
