@@ -21,9 +21,13 @@ export FLOORPLAN_STYLE ?= spine
 # columns of each pair (um); the spine takes the rest of the width. The
 # write-back FIFO's read capture and output staging sit in the east edge
 # channel and need more rows there than the line buffer needs in the west.
+# The west pair shares one write bus between its facing macros, while the
+# east pair carries the prefetch and the write-back FIFO's buses side by
+# side (about 80 upright nets where they enter), so its channel is wider.
 export CFP_EDGE_CHANNEL      ?= 18
 export CFP_EDGE_CHANNEL_EAST ?= 24
 export CFP_PAIR_CHANNEL      ?= 18
+export CFP_PAIR_CHANNEL_EAST ?= 18
 
 # Shares of the height that the macro rows leave, for the south, middle and
 # north channels. The south channel carries the AHB-Lite nets from the west
@@ -42,7 +46,7 @@ export CFP_OUTER_BLOCKAGE   ?= 0
 
 # Grid of the register block's flops at the spine's south-west corner,
 # width and height (um); empty leaves them free
-export CFP_REGS_BOX ?= 130 230
+export CFP_REGS_BOX ?= 200 230
 
 # Keep-out around each macro, no rows within it
 export MACRO_PLACE_HALO = 4 4

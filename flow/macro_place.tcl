@@ -114,7 +114,8 @@ if { $::env(FLOORPLAN_STYLE) eq "grid" } {
   set edge_x    [expr {double($::env(CFP_EDGE_CHANNEL))}]
   set east_x    [expr {double($::env(CFP_EDGE_CHANNEL_EAST))}]
   set pair_x    [expr {double($::env(CFP_PAIR_CHANNEL))}]
-  set spine_w   [expr {$core_w - 4 * $macro_w - $edge_x - $east_x - 2 * $pair_x}]
+  set east_pair [expr {double($::env(CFP_PAIR_CHANNEL_EAST))}]
+  set spine_w   [expr {$core_w - 4 * $macro_w - $edge_x - $east_x - $pair_x - $east_pair}]
   # The height left by the macros is shared by the south, middle and north
   # channels in the ratios of CFP_ROW_CHANNELS.
   lassign $::env(CFP_ROW_CHANNELS) south_share middle_share north_share
@@ -127,7 +128,7 @@ if { $::env(FLOORPLAN_STYLE) eq "grid" } {
   set column_x(0) [snap_x [expr {$core_x0 + $edge_x}]]
   set column_x(1) [snap_x [expr {$core_x0 + $edge_x + $macro_w + $pair_x}]]
   set column_x(3) [snap_x [expr {$core_x1 - $east_x - $macro_w}]]
-  set column_x(2) [snap_x [expr {$core_x1 - $east_x - 2 * $macro_w - $pair_x}]]
+  set column_x(2) [snap_x [expr {$core_x1 - $east_x - 2 * $macro_w - $east_pair}]]
 
   # The ring's lower bars (vssd1 centred 2.23 um, vccd1 5.63 um above the
   # macro's edge) lie on a VGND and a VPWR met5 strap.
@@ -137,8 +138,8 @@ if { $::env(FLOORPLAN_STYLE) eq "grid" } {
     set y [expr {$core_y0 + $south_y + $row * ($macro_h + $middle_y)}]
     set row_y($row) [expr {$strap_y0 + $strap_pitch * round(($y - $strap_y0) / $strap_pitch)}]
   }
-  puts [format "macro_place: spine %.2f um, channels %.2f and %.2f (edges) %.2f (pair) %.2f, %.2f and %.2f (south, middle, north)" \
-    $spine_w $edge_x $east_x $pair_x $south_y $middle_y [expr {$spare_y - $south_y - $middle_y}]]
+  puts [format "macro_place: spine %.2f um, channels %.2f and %.2f (edges) %.2f and %.2f (pairs) %.2f, %.2f and %.2f (south, middle, north)" \
+    $spine_w $edge_x $east_x $pair_x $east_pair $south_y $middle_y [expr {$spare_y - $south_y - $middle_y}]]
 
   # Line buffer west (slot 0 inner, slot 1 outer), prefetch FIFO in the
   # inner east column beside the persistence unit, write-back FIFO outside
