@@ -27,7 +27,7 @@ export FLOORPLAN_STYLE ?= spine
 export CFP_EDGE_CHANNEL      ?= 18
 export CFP_EDGE_CHANNEL_EAST ?= 24
 export CFP_PAIR_CHANNEL      ?= 18
-export CFP_PAIR_CHANNEL_EAST ?= 18
+export CFP_PAIR_CHANNEL_EAST ?= 32
 
 # Shares of the height that the macro rows leave, for the south, middle and
 # north channels. The south channel carries the AHB-Lite nets from the west
