@@ -45,9 +45,11 @@ covers it. Bench runs are named by their plusargs, for example
                                                                                                                              floorplan
    B3    three-by-three grid leaves 30 to 55 um channels        high      logic of each macro group placed in its channels;  global route of both
                                                                           grid and central spine compared at global route    floorplans
-   B4    velocity and variance need about seven cycles, not     high      the unit gets 10 - h cycles; K = 9 not supported   placed timing at the slow
-         five, so D = 17 failed at K = 9                                  (specification section 3)                          corner
-   B5    the plan's utilization is not ``utilisation_pct``      medium    both figures reported by name                      utilization script
+   B4    velocity and variance need about seven cycles, not     high      the unit gets 9 - h cycles; K = 9 not supported    placed timing at the slow
+         five, so D = 17 failed at K = 9                                  (specification section 3); two-step stages with    corner, runs spine-19 and
+                                                                          one carry chain in series                          spine-20
+   B5    the plan's utilization is not ``utilisation_pct``      medium    both figures reported by name                      scripts/utilization.tcl,
+                                                                                                                             run spine-18
    N1    a LINE_LEN change with persistence on blended          high      a frame whose LINE_LEN differs has no prior; old   test=persist
          unrelated pixels and then hung on a word that                    words drained without stalling; N(f-1) bounds the
          depended on its own pixel                                        words a frame waits for (interface 4.5)

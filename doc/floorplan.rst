@@ -114,8 +114,9 @@ The turned macros take 4 x 416.54 = 1666.16 um of the core's width and
    ==============================  ===========  ======================================
    west core edge                  18           outer read pins and their flops
    east core edge                  24           write-back read capture and staging
-   within each column pair         18           write pins and buses
-   spine                           353.90       2098.06 - 1666.16 - 18 - 24 - 2 x 18
+   within the west pair            18           one write bus for both macros
+   within the east pair            32           two FIFOs' write buses
+   spine                           339.90       2098.06 - 1666.16 - 18 - 24 - 18 - 32
    south core edge                 45.37        10/19 of 80.84, snapped
    between the rows                24.10        6/19 of 80.84, snapped
    north core edge                 11.37        3/19 of 80.84, snapped
@@ -126,7 +127,12 @@ netlist the overflow at the probe halved (runs closure, section 4), but a
 14 um channel has rows of 10 um, and a scan flop (9.66 um) no longer fits
 beside a tap. At 18 um the write-back FIFO's cells in the east channel
 (10,426 um2, twice the west one's) left no site for the clock tree's
-buffers, so that channel stays at 24 um. The south channel carries the
+buffers, so that channel stays at 24 um. The west pair's macros share one
+write bus, while the east pair carries the prefetch and the write-back
+FIFOs' buses side by side. Each FIFO writes the high half of its word into
+the row 0 macro and the low half into the row 1 macro, so about 80 upright
+nets enter the east pair channel at each row, against about 58 tracks on
+met2 and met4 in 18 um, and that channel is 32 um. The south channel carries the
 AHB-Lite nets from the west pins and the frame buses between the south
 pins and the east columns, and overflowed first (run spine-18), so the
 height left by the macros is shared 10 : 6 : 3 between the south, middle

@@ -185,3 +185,32 @@ write bus between its facing macros and needs half of that. The register
 block's grid, 84 flops high in four solid columns at the spine's
 south-west corner, held 1,462 of the markers in free cells at the south
 end.
+
+9  Register grid and east pair channel
+======================================
+
+Two changes followed from section 8, each judged by the global-route probe
+at placement, where spine-19 itself had 30,168 of overflow.
+
+.. table:: Probe at placement (slow corner, ns)
+
+   ========  ====================================  ========  ==========  ==============
+   Run       Change                                Overflow  WNS placed  WNS after tree
+   ========  ====================================  ========  ==========  ==============
+   spine-19  reference                             30,168    -0.56       -1.32
+   spine-20  register grid on every other row,     27,629    -0.80       -0.15
+             200 x 230 um
+   spine-21  spine-20 with a 32 um east pair       25,873    -0.44       not run
+             channel (spine 339.90 um)
+   ========  ====================================  ========  ==========  ==============
+
+Both steps lie within the spread that one setting showed over repeated
+runs (about 20%, runs/spine.rst), but each removes a cause found in the
+reports, so both stay. After the tree, spine-20's worst hclk path has
++0.90 ns (the register grid's wider spacing left room for the hrdata
+logic), and 496 hold buffers brought hold to +0.041 ns at the fast corner.
+The remaining overflow of spine-21 lies mostly over the lower row of
+macros on both sides, on the buses from the spine into the pair channels
+(frame-read head, persistence output, axial output), with 473 in free
+cells at the spine's south end.
+
