@@ -214,3 +214,62 @@ macros on both sides, on the buses from the spine into the pair channels
 (frame-read head, persistence output, axial output), with 473 in free
 cells at the spine's south end.
 
+10  Why the spine does not route
+================================
+
+The global placer of spine-21 worked to a target density of 0.7535, the
+lower bound of 0.73 (cells over the area that the macros, halos and soft
+blockages leave) plus PLACE_DENSITY_LB_ADDON. Timing-driven placement
+raised it to 0.82, the placer diverged and went back to an iteration with
+an overflow of 0.212, and detailed placement then spread that overlap:
+
+.. code-block:: text
+
+   Placement density is 0.753500018119812, computed from PLACE_DENSITY_LB_ADDON  0.05 and lower bound 0.7300000190734863
+   [INFO GPL-0110] Timing-driven: new target density: 0.82478213
+   [WARNING GPL-0999] Revert to iter:  396 overflow: 0.212 HPWL: 1765217674
+   [INFO DPL-0022] HPWL after           1949949.3 u
+   [INFO GRT-0018] Total wirelength: 3688367 um
+
+The probe's wire is 1.9 times the placed half-perimeter, where a block
+that routes stays near 1.2. The spine holds the logic at about 75% density,
+and every net between it and a pair or edge channel runs around a 683 um
+macro. The channels hold about 28% of the free area but only buffers and
+the SRAM capture flops. With the outline fixed by the 45% utilization
+target, the spine cannot be made wider, so the next step is to move logic
+that serves a macro group into its channels (the line buffer's write and
+read registers and the lateral filter's first stage beside the west
+columns, the FIFOs' staging beside the east ones, under region
+constraints), which the design review proposed for the grid (B3), so that
+only the narrower buses between units cross the macro field. This was not
+tried here.
+
+11  Placed block at the committed settings
+==========================================
+
+spine-22 is ``make ci``'s flow at commit f125e20 (RTL 10b2710), in the
+flow folder that CI uses: 49,796 cells and 342,835 um2 at synthesis, core
+2098.06 x 1447.04 um, 45.13% utilization by the specification's figure
+(86.27% with the SRAMs). Placed, the slow corner has -0.44 ns of WNS and
+-3.64 ns of TNS, the fast corner +1.49 ns, hold +0.27 and +0.10 ns, and
+the SRAM read path +2.13 ns. The worst path enters the velocity unit's
+first stage from the persistence unit, 39 cells, of which the first flop
+drives 0.14 pF:
+
+.. code-block:: text
+
+   Startpoint: u_persistence.out_im[19]$_DFF_P_
+   Endpoint: u_estimate.g_step[1].forward[66]$_DFF_P_
+        2    0.14    1.06    1.40    1.40 ^ u_persistence.out_im[19]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_2)
+                                  12.02   data arrival time
+                                  -0.44   slack (VIOLATED)
+
+After the tree the slow corner has -2.53 ns (u_align.line[1], TNS -19.9
+ns), hclk -1.01 ns, and fast-corner hold +0.038 ns with 413 hold buffers.
+spine-20 with the same floorplan code had -0.15 ns there, so the tree
+stage still varies by more than 2 ns from one placement to the next.
+Global routing with congestion allowed ended its 30 rounds at 61,580 of
+overflow, 4.61 m of wire and 79.6% of the resources, and the run was
+stopped in its repair. The overflow after the tree is larger than at the
+placement probe (25,873 on spine-21) because the tree, the hold buffers
+and the port buffers add nets in the same spine.
