@@ -306,13 +306,15 @@ in the runs folder.
    spine-6, resources and edge blockages        31,162      3.29         -5.05
    spine-7, spine-6 at 1.45                     35,906      3.63         0.05
    spine-8, new RTL at 1.45                     49,649      3.61         -2.88
-   spine-11, new RTL at 1.40 (chosen)           48,253      3.75         0.12
+   spine-11, new RTL at 1.40                    48,253      3.75         0.12
    spine-13, spine-11 at 1.45                   45,165      3.46         -2.22
+   spine-15, spine-11, 14 um edge, 18 um pair   23,571      2.94         -1.19
+   spine-21, scan flops, velocity unit, 1.45    25,873      3.69         0.49
    ===========================================  ==========  ===========  =============
 
-The chosen arrangement is not yet routable. Nearly all of its overflow
-lies on tiles over the macros, taken by nets that the channels around the
-columns cannot hold, and the router counts them on met1 and met2 (85% and
-95% of their resources, met3 and met4 53% and 63%). The run record of the
-turned arrangement (runs/spine.rst) gives the diagnosis and the next
-steps.
+spine-21 is the committed arrangement at placement, and spine-22 its
+global route after the clock tree (61,580 of overflow). The arrangement is
+not yet routable. Nearly all of the overflow lies on tiles over the
+macros, taken by nets between the spine and the channels that the
+channels around the columns cannot hold. The run records (runs/spine.rst
+and runs/closure.rst) give the diagnosis and the next step.
