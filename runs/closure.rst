@@ -38,10 +38,12 @@ the first one's y, so two 21-bit carry chains and a 42-bit sign broadcast
 were in series. The unit now forms the second iteration for both directions
 in carry-save form and selects with the first sign, holds y as a sign and a
 one's complement magnitude, and treats the divider's paired levels the same
-way (RTL commit 10b2710). It gives the same bits for any register contents:
-a SAT proof of each CORDIC stage against the former code, 500,000 vectors
-from the unit's model at STAGES 7, 8 and 9, and the block bench (16 of 16,
-mutants 29 of 30 and 20 of 20, coverage 100% of lines, run signoff-rtl2).
+way (RTL commit 10b2710). A SAT proof (Yosys) shows each CORDIC stage
+equal to the former code for any register contents. Step 11 and the
+divider pair were checked by 500,000 vectors from the unit's model at
+STAGES 7, 8 and 9, and the whole unit by the block bench (16 of 16 items,
+mutants 29 of 30 and 20 of 20, 100% of lines, in ``signoff run --only
+lock,design,bench,coverage,mutants`` on that RTL).
 The table gives the worst slack into each register bank at synthesis, slow
 corner, with no wire load (unit synthesized alone).
 
