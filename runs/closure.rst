@@ -275,3 +275,16 @@ overflow, 4.61 m of wire and 79.6% of the resources, and the run was
 stopped in its repair. The overflow after the tree is larger than at the
 placement probe (25,873 on spine-21) because the tree, the hold buffers
 and the port buffers add nets in the same spine.
+
+12  Channels open to the placer
+===============================
+
+spine-23 repeated spine-22's placement with every soft channel blockage
+off, so that the placer could spread logic into the channels (its density
+lower bound then falls). The probe at placement had 78,715 of overflow
+against 25,873 on spine-21, the placed WNS was -3.14 ns and the SRAM read
++1.72 ns. Logic that the placer puts in a channel by its own choice keeps
+its nets to the spine, so they run around the macros twice. Moving logic
+into the channels needs a choice of what goes there (section 10), not a
+free placer.
+

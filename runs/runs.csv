@@ -31,3 +31,4 @@ spine-19,spine,global route,-1.317,-13.821,4.053,0.05,1.948,50746,,399185,55048,
 spine-20,spine,cts,-0.15,-0.15,4.12,0.041,1.821,27629,,402400,55406,"spine-19 settings with the register grid on every other row of 200 x 230 um; slack after the tree, overflow from the probe at placement (spine-19's probe at placement: 30,168)"
 spine-21,spine,global route (probe),-2.23,-101.934,1.016,0.104,0.487,25873,,378816,53988,spine-20 with the east pair channel at 32 um (spine 339.9 um); probe at placement
 spine-22,spine,global route,-2.526,-19.914,4.041,0.038,1.987,61580,,406671,55627,"make ci flow at commit f125e20 (RTL 10b2710): scan flops at synthesis, 1.45, channels 18/24 (edges), 18/32 (pairs), rows 10:6:3, register grid 200 x 230 um, own tree; global route with congestion allowed: 61,580 overflow after 30 rounds, 4.61 m, stopped in its repair"
+spine-23,spine,global route (probe),-9.299,-860.889,0.557,0.167,0.924,78715,,391258,55644,"spine-22 settings with every soft channel blockage off (CFP_CHANNEL_BLOCKAGE = 0, CFP_EDGE_BLOCKAGE = 0); probe at placement"
