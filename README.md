@@ -41,7 +41,7 @@ are listed in `runs/runs.csv` and described in `runs/*.rst`, the latest in
 | Outline | about 3:2 | core 2098.06 x 1447.04 um (1.45), die 2118.30 x 1468.80 um, 3,111,359 um2; not frozen | spine-22 | open until RTL freeze |
 | Static IR drop | 2% per rail | not measured |  | open |
 | South-edge pins in the pin file's order | bit for bit in the routed abstract | the placed abstract passes (scripts/check_pins.py); no routed abstract | make ci | open |
-| Scan | six chains within 10% | 755 to 756 flops in six chains, one lockup latch, shift simulation passes on the placed and clock-tree databases | spine-18 settings (tests/scan) | met up to the tree |
+| Scan | six chains within 10% | 755 to 756 flops in six chains, one lockup latch; shift simulation passes on the clock-tree database, 0 of 96 bits wrong per chain | spine-22 (tests/scan) | met up to the tree |
 | Clock skew and clock-pin slew | small against the period | clk 0.418 ns (slow), 0.191 ns (fast), worst clock-pin slew 1.143 ns (slow); hclk 0.110 and 0.023 ns | spine-22 (scripts/clock_report.tcl, placement parasitics) | measured before routing |
 | Sign-off in both modes at both corners | SIGNOFF PASS | no routed database; every check listed in signoff/pending |  | open |
 | Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 29 of 30, 20 of 20; 100% lines, 99.7% branches | signoff --only coverage,mutants | met |
@@ -56,9 +56,11 @@ are listed in `runs/runs.csv` and described in `runs/*.rst`, the latest in
   half-perimeter. The outline is fixed by the 45% target, so the next step
   is to place the logic that serves each macro group in its channels under
   region constraints, so that only the narrower buses between units cross
-  the macro field (runs/closure.rst, section 10). Wider or narrower
-  channels, uneven row channels, a sparser register grid and a wider east
-  pair channel each moved the overflow by less than the run-to-run spread.
+  the macro field (runs/closure.rst, section 10). Narrower upright
+  channels halved the overflow at the probe (spine-15). Uneven row
+  channels, a sparser register grid and a wider east pair channel each
+  moved it by less than the run-to-run spread, and opening the channels to
+  the placer tripled it (spine-23).
 * Detailed routing, antenna repair, GDS, the full `signoff run` and
   `make signoff` (which exists and runs all of them and the own checks)
   have not been reached, and no hand-off view (LEF, Liberty at both
