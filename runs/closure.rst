@@ -288,3 +288,24 @@ its nets to the spine, so they run around the macros twice. Moving logic
 into the channels needs a choice of what goes there (section 10), not a
 free placer.
 
+13  Placer settings
+===================
+
+Two placer settings were tried on spine-22's netlist and floorplan, each
+judged by the probe at placement against spine-21 (25,873).
+
+.. table:: Placer settings (probe at placement)
+
+   ========  ===================================  ========  ==========
+   Run       Setting                              Overflow  WNS placed
+   ========  ===================================  ========  ==========
+   spine-21  timing-driven, no routability        25,873    -0.44
+   spine-24  GPL_TIMING_DRIVEN = 0                30,452    -3.43
+   spine-25  GPL_ROUTABILITY_DRIVEN = 1           27,889    -1.22
+   ========  ===================================  ========  ==========
+
+Neither lowers the overflow beyond the spread between runs, and both cost
+setup slack, so the placer keeps its settings. Without timing-driven
+placement the target density stayed at 0.763 (lower bound 0.74), so the
+spine was as full as before.
+

@@ -32,3 +32,5 @@ spine-20,spine,cts,-0.15,-0.15,4.12,0.041,1.821,27629,,402400,55406,"spine-19 se
 spine-21,spine,global route (probe),-2.23,-101.934,1.016,0.104,0.487,25873,,378816,53988,spine-20 with the east pair channel at 32 um (spine 339.9 um); probe at placement
 spine-22,spine,global route,-2.526,-19.914,4.041,0.038,1.987,61580,,406671,55627,"make ci flow at commit f125e20 (RTL 10b2710): scan flops at synthesis, 1.45, channels 18/24 (edges), 18/32 (pairs), rows 10:6:3, register grid 200 x 230 um, own tree; global route with congestion allowed: 61,580 overflow after 30 rounds, 4.61 m, stopped in its repair"
 spine-23,spine,global route (probe),-9.299,-860.889,0.557,0.167,0.924,78715,,391258,55644,"spine-22 settings with every soft channel blockage off (CFP_CHANNEL_BLOCKAGE = 0, CFP_EDGE_BLOCKAGE = 0); probe at placement"
+spine-24,spine,global route (probe),-7.061,-942.279,1.104,0.168,0.487,30452,,384162,53091,spine-22 settings without timing-driven placement (GPL_TIMING_DRIVEN = 0); probe at placement
+spine-25,spine,global route (probe),-2.976,-129.223,1.348,0.166,-0.302,27889,,378399,53920,spine-22 settings with routability-driven placement (GPL_ROUTABILITY_DRIVEN = 1); probe at placement
