@@ -7,7 +7,7 @@ autocorrelator, smooths them axially, laterally and across frames, and sends a
 converter at one pixel per 80 MHz cycle. It is built on sky130hd with the fab's
 approved cell list and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Placement of the packed-spine floorplan (run spine-18)](runs/place_spine.png)
+![Placement of the packed-spine floorplan (run spine-22)](runs/place_spine.png)
 
 **Status: not signed off.** The RTL, its specification, model and bench are
 complete at full size and pass `signoff run --only lock,design,bench,coverage,mutants`.
