@@ -58,11 +58,12 @@ cts:
 	$(CHECK_LOGS) cts
 
 groute:
-	$(ORFS) do-grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(CHECK_LOGS) groute
 
+# Global route is its own stage (groute), so route starts at detailed routing.
 route:
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(CHECK_LOGS) route
 
 final:
@@ -71,6 +72,47 @@ final:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The timing models and SPEF come from the project SDC in the functional
+# mode, one openroad session per corner. The SDC handed over is the
+# project's, which holds both modes. VIEWS_PARASITICS=placement
+# estimates the SPEF for a database without detailed routing.
+HANDOFF          ?= $(FLOW_WORK)/handoff
+VIEWS_SDC        ?= $(if $(SDC),$(SDC),$(CURDIR)/constraints/cfp.sdc)
+VIEWS_PARASITICS ?= extract
+
+WRITE_VIEWS = ODB=$(RESULTS)/6_final.odb SDC=$(VIEWS_SDC) BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF) \
+              PARASITICS=$(VIEWS_PARASITICS) LAYER_RC_TCL=$(FLOW_WORK)/layer_rc.tcl \
+              openroad -no_init -no_splash -exit flow/write_views.tcl
+
+.PHONY: views
+
+views:
+	test -s $(RESULTS)/6_final.odb
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/floorplan $(HANDOFF)/scripts
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/cfp_top.gds
+	test -s $(HANDOFF)/cfp_top.gds
+	ODB=$(RESULTS)/6_final.odb LEF=$(HANDOFF)/cfp_top.lef \
+	  openroad -no_init -no_splash -exit $(SCRIPTS)/write_abstract.tcl
+	test -s $(HANDOFF)/cfp_top.lef
+	CORNER=slow $(WRITE_VIEWS)
+	test -s $(HANDOFF)/cfp_top_slow.lib
+	test -s $(HANDOFF)/cfp_top_slow.spef
+	CORNER=fast $(WRITE_VIEWS)
+	test -s $(HANDOFF)/cfp_top_fast.lib
+	test -s $(HANDOFF)/cfp_top_fast.spef
+	cp $(RESULTS)/6_final.v $(HANDOFF)/cfp_top.v
+	test -s $(HANDOFF)/cfp_top.v
+	cp constraints/cfp.sdc $(HANDOFF)/cfp_top.sdc
+	test -s $(HANDOFF)/cfp_top.sdc
+	cp floorplan/pins.tcl $(HANDOFF)/floorplan/pins.tcl
+	test -s $(HANDOFF)/floorplan/pins.tcl
+	cp $(SCRIPTS)/approved_cells.py $(HANDOFF)/scripts/approved_cells.py
+	test -s $(HANDOFF)/scripts/approved_cells.py
 
 # ---------------------------------------------------------------------------
 # Floorplan judgement: global route of the placed block, and pictures
@@ -148,6 +190,7 @@ signoff:
 	$(MAKE) groute
 	$(MAKE) route
 	$(MAKE) final
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/cfp.toml -D flow=$(FLOW_WORK) --out $(BUILD)/signoff || status=1; \
 	bash scripts/own_checks.sh $(FLOW_WORK) $(BUILD)/signoff || status=1; \

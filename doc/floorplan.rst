@@ -55,8 +55,10 @@ for the pins. The table below gives the derivation for the current RTL.
    cells and SRAMs over core                   86.27%
    ==========================================  ======================  ==============
 
-Until the RTL is frozen the outline is recomputed after every synthesis
-(flow/outline.py). A committed flow/outline.mk then fixes it. The rounding
+The outline was recomputed after every synthesis (flow/outline.py) until
+the RTL was frozen at commit 10b2710. Since then the committed
+flow/outline.mk fixes it, and flow/outline.py only reports the figures of
+each synthesis. The rounding
 down puts the figure 0.13 points above 45%, within the 0.5 points that
 the utilization check (scripts/utilization.tcl) allows.
 

@@ -119,8 +119,16 @@ include $(PROJECT)/flow/cts.mk
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+# Global route, its repair and antenna repair run in flow/global_route.tcl
+# (make groute), which hooks pre_global_route.tcl and post_global_route.tcl.
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
+
+# The guides still overflow (runs closure, section 14), so detailed routing
+# stops after three rounds instead of 64 and leaves its violations to the
+# sign-off count. Antennas are repaired on the guides, before it.
+export DETAILED_ROUTE_END_ITERATION ?= 3
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export SKIP_REPORT_METRICS  ?= 0
 export OR_SEED               = 1
 

@@ -309,3 +309,64 @@ setup slack, so the placer keeps its settings. Without timing-driven
 placement the target density stayed at 0.763 (lower bound 0.74), so the
 spine was as full as before.
 
+
+14  Channel capacity against the crossing buses
+===============================================
+
+Global routing of spine-22's clock-tree database ends its 30 rounds with
+the layer usage below, and the overflow does not fall between the rounds.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            195297        162180           83.04%            12 /  1 / 29149
+   met2            164379        161341           98.15%             1 / 13 / 23706
+   met3            141352         80643           57.05%            13 /  1 / 4935
+   met4             87732         64552           73.58%             1 /  6 / 3790
+   Total           588760        468716           79.61%            27 / 21 / 61580
+   [INFO GRT-0018] Total wirelength: 4611780 um
+
+Of the 28,812 units of overflow in the report's first 20,000 markers,
+23,927 lie on tiles over the SRAMs, which have no track on met1 to met4,
+3,802 in the spine and about 1,100 in the channels. The router runs a net
+straight over a macro once the channels around it are full, so the overflow
+over the macros is spread evenly over them and measures the demand that
+the channels cannot take.
+
+The placed database of spine-22 has the nets below between the spine
+(x from 870 to 1230 um) and the macro groups on either side. They are the
+write buses into the pair channels, the outer columns' read data, the
+AHB-Lite nets from the west pins and the frame-memory buses of the east
+pair.
+
+.. table:: Nets between the spine and the macro groups (spine-22, placed)
+
+   ==========================  ======  ==================
+   Nets                        Count   Half-perimeter (m)
+   ==========================  ======  ==================
+   spine and west group        267     0.134
+   spine and east group        287     0.145
+   within the west group       826     0.154
+   within the east group       1,534   0.253
+   within the spine            51,375  1.258
+   ==========================  ======  ==================
+
+Every one of these nets crosses a column pair through the three channels
+across it, 80.84 um together. At the derated pitch, met1 and met3 give
+about 3.7 horizontal tracks per micron there, or some 300 tracks for each
+pair, and met1 also serves the pins of the cells in the channels. The
+buses then turn into the pair and edge channels, 18 to 32 um wide, where
+met2 and met4 give about 2.6 tracks per micron (47 to 83 tracks) for up to
+90 nets at a mouth. The demand therefore exceeds what the channels hold,
+and the spine, at about 75% density, has no room to spare for detours.
+
+The outline follows from the 45% utilization and about 3:2, and the macro
+field then takes 75% of the core. The runs since spine-5 changed every
+share of the free area that the outline leaves (edge, pair and row
+channels, the spine's width, soft blockages, the register grid, the
+placer's settings), and the best probe at placement still had 23,571 of
+overflow (spine-15). Routing clean therefore stays open. What would close
+it lies outside the specification as written: a larger outline (a lower
+starting utilization) or signal routing on met5 over the macros. The
+passes below route the congested guides as they are, so that the rest of
+the sign-off can run.

@@ -4,6 +4,9 @@
 include = "signoff/cfp.limits.toml"
 design  = "design.json"
 
+# 55,000 cells and 3.1 mm2 of die: every tool gets three times its time-out
+patience = 3
+
 [vars]
 flow = "build/flow"
 
