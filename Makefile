@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 CHECK_LOGS = python3 flow/check_logs.py $(LOGS) $(REPORTS)
 
-.PHONY: lib synth floorplan place groute cts route final groute-probe picture \
+.PHONY: lib synth floorplan place groute cts route final groute-probe picture routed-picture \
         check-cells check-floorplan early ci clean-flow signoff
 
 # ---------------------------------------------------------------------------
@@ -128,6 +128,13 @@ picture:
 	QT_QPA_PLATFORM=offscreen CFP_IMAGE_ODB=$(RESULTS)/3_place.odb CFP_IMAGE=$(FLOW_WORK)/place.png \
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl
 	convert $(FLOW_WORK)/place.png -resize 1000x -colors 32 $(PICTURE)
+
+ROUTED_PICTURE ?= runs/route.png
+
+routed-picture:
+	QT_QPA_PLATFORM=offscreen CFP_IMAGE_ODB=$(RESULTS)/6_final.odb CFP_IMAGE=$(FLOW_WORK)/route.png \
+	  CFP_IMAGE_VIEW=routed openroad -no_init -no_splash -exit flow/layout_image.tcl
+	convert $(FLOW_WORK)/route.png -resize 1000x -colors 64 $(ROUTED_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -30,7 +30,7 @@ synthesis, so this area holds the scan flops that the chains need (runs
 closure, section 5). Its width to height (CFP_ASPECT) is 1.45. The macros
 fill 1366.20 um of the height whatever the cell count, so the ratio sets
 the three channels across the columns, which carry every net between the
-spine and the outer pins: at 1.50 they would have 17.2 um together, at
+spine and the outer pins: at 1.50 they would have 56.5 um together, at
 1.45 they have 80.8 um, which section 4 shares out. Height and width are
 then rounded down to the row (2.72 um) and site (0.46 um) pitch, and the
 die adds a margin of 10.12 um (22 sites) in x and 10.88 um (4 rows) in y

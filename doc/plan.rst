@@ -157,6 +157,10 @@ at synthesis divided by the core area less the macros, and its target is
 and is reported beside it under its own name. The outline, macro placement
 and channels are derived in Huelva-CFP color-flow post-processor: floorplan.
 
+The RTL is frozen at commit 10b2710 with K = 3: 49,796 cells and 342,835 um2
+at synthesis, a core of 2098.06 x 1447.04 um and a die of 2118.30 x 1468.80
+um (3,111,359 um2), fixed in flow/outline.mk.
+
 6  Power grid
 =============
 

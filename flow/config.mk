@@ -125,9 +125,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 
 # The guides still overflow (runs closure, section 14), so detailed routing
-# stops after three rounds instead of 64 and leaves its violations to the
-# sign-off count. Antennas are repaired on the guides, before it.
-export DETAILED_ROUTE_END_ITERATION ?= 3
+# stops after its first round instead of 64 and leaves its violations to
+# the sign-off count. That round routes every net, and each further round
+# on its 10^5 markers takes an hour or more. Antennas are repaired on the
+# guides, before it.
+export DETAILED_ROUTE_END_ITERATION ?= 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export SKIP_REPORT_METRICS  ?= 0
 export OR_SEED               = 1

@@ -367,6 +367,41 @@ channels, the spine's width, soft blockages, the register grid, the
 placer's settings), and the best probe at placement still had 23,571 of
 overflow (spine-15). Routing clean therefore stays open. What would close
 it lies outside the specification as written: a larger outline (a lower
-starting utilization) or signal routing on met5 over the macros. The
+starting utilization) or signal routing on met5 over the macros. Neither
+was run, because the specification fixes both. The
 passes below route the congested guides as they are, so that the rest of
 the sign-off can run.
+
+15  RTL freeze
+==============
+
+The RTL is frozen at commit 10b2710, the last commit that changed rtl/.
+No report of the passes calls for an RTL change. At placement the worst
+slow-corner path (-0.44 ns) runs through the velocity unit's first stage,
+and after the tree the worst path moves between units from one placement
+to the next (-0.15 ns on spine-20, -2.53 ns on spine-22), so the misses
+come from placement and the tree, not from logic depth. The routed passes
+are limited by the detours of section 14, which no RTL change within the
+specification removes. The bench passes all its runs on this RTL.
+
+The outline is fixed with it in flow/outline.mk. The table gives the
+figures that the limits need.
+
+.. table:: Outline at RTL freeze
+
+   ===================================  ====================================
+   Figure                               Value
+   ===================================  ====================================
+   standard-cell area at synthesis      342,835 um2 (49,796 cells, K = 3)
+   SRAM area                            2,276,308 um2 (8 x 683.10 x 416.54)
+   utilization (specification)          45.13% of the core less the SRAMs
+   core                                 2098.06 x 1447.04 um (1.45)
+   die                                  2118.30 x 1468.80 um
+   die area                             3,111,359 um2
+   ===================================  ====================================
+
+At exactly 3:2 the same core area would be 2134.0 x 1422.7 um, and the
+macro rows would leave 56.5 um across the columns for the three row
+channels instead of 80.8 um (floorplan, section 2), so the outline keeps
+1.45. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and is recorded here with it.
