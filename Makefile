@@ -133,7 +133,7 @@ ROUTED_PICTURE ?= runs/route.png
 
 routed-picture:
 	QT_QPA_PLATFORM=offscreen CFP_IMAGE_ODB=$(RESULTS)/6_final.odb CFP_IMAGE=$(FLOW_WORK)/route.png \
-	  CFP_IMAGE_VIEW=routed openroad -no_init -no_splash -exit flow/layout_image.tcl
+	  openroad -no_init -no_splash -exit flow/layout_image.tcl
 	convert $(FLOW_WORK)/route.png -resize 1000x -colors 64 $(ROUTED_PICTURE)
 
 # ---------------------------------------------------------------------------

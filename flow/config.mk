@@ -125,13 +125,18 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 
 # The guides still overflow (runs closure, section 14), so detailed routing
-# stops after its first round instead of 64 and leaves its violations to
-# the sign-off count. That round routes every net, and each further round
-# on its 10^5 markers takes an hour or more. Antennas are repaired on the
-# guides, before it.
+# stops after rounds 0 and 1 instead of 64 and leaves its violations to the
+# sign-off count. Round 0 routes every net, and each round on its 10^5 to
+# 10^6 markers takes most of an hour. Antennas are repaired on the guides,
+# before it.
 export DETAILED_ROUTE_END_ITERATION ?= 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export SKIP_REPORT_METRICS  ?= 0
+
+# The final report's drop analysis names the block's own supplies, at the
+# slow corner's 1.60 V
+export PWR_NETS_VOLTAGES = VPWR 1.60
+export GND_NETS_VOLTAGES = VGND 0.0
 export OR_SEED               = 1
 
 # ---------------------------------------------------------------------------

@@ -24,10 +24,6 @@ proc cfp_layout_view { path view } {
   gui::set_display_controls "Misc/Instances/Pins" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
 
-  if { $view eq "routed" } {
-    gui::set_display_controls "Layers/*" visible true
-    gui::set_display_controls "Layers/li1" visible false
-  }
   if { $view eq "congestion" } {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
@@ -38,9 +34,5 @@ proc cfp_layout_view { path view } {
 
 if { [info exists ::env(CFP_IMAGE_ODB)] } {
   read_db $::env(CFP_IMAGE_ODB)
-  set view placement
-  if { [info exists ::env(CFP_IMAGE_VIEW)] } {
-    set view $::env(CFP_IMAGE_VIEW)
-  }
-  cfp_layout_image $::env(CFP_IMAGE) $view
+  cfp_layout_image $::env(CFP_IMAGE) placement
 }

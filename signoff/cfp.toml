@@ -82,6 +82,19 @@ stage  = "layout"
 reason = "The scan chains are stitched in the layout flow. The RTL has the scan ports with scan_out tied low."
 
 [[allow]]
+what   = "constant_output"
+names  = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[24]", "hrdata[25]",
+          "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]", "m_color_tdata[25]",
+          "m_color_tdata[26]", "m_color_tdata[27]", "m_color_tdata[28]", "m_color_tdata[29]",
+          "m_color_tdata[30]", "m_color_tdata[31]"]
+reason = "Bits that no register of the map uses read 0, and bits 31 to 25 of the color pixel are zero (interface, sections 3 and 6), so synthesis ties them low."
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "The register file takes a transfer on NONSEQ and SEQ alike, which htrans[1] alone tells apart from IDLE and BUSY."
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_hclk"]
 reason = "Lockup latch of scan chain 0 where it passes from the hclk flops to the clk flops. It is open while hclk is low, so the first clk flop takes the bit that the last hclk flop launched half a cycle earlier."
