@@ -50,6 +50,10 @@ covers it. Bench runs are named by their plusargs, for example
                                                                           one carry chain in series                          spine-20
    B5    the plan's utilization is not ``utilisation_pct``      medium    both figures reported by name                      scripts/utilization.tcl,
                                                                                                                              run spine-18
+   B6    at 45% the row channels give each column pair          high      none within the specification: a larger outline    global route of spine-22,
+         80.8 um (about 300 tracks) for about 270                         or signal tracks over the macros; open in          sign-off of spine-26
+         crossing nets, so global route ends at 61,580 of                 sign-off (runs closure, section 14)
+         overflow
    N1    a LINE_LEN change with persistence on blended          high      a frame whose LINE_LEN differs has no prior; old   test=persist
          unrelated pixels and then hung on a word that                    words drained without stalling; N(f-1) bounds the
          depended on its own pixel                                        words a frame waits for (interface 4.5)

@@ -405,3 +405,109 @@ macro rows would leave 56.5 um across the columns for the three row
 channels instead of 80.8 um (floorplan, section 2), so the outline keeps
 1.45. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and is recorded here with it.
+
+16  First routed pass (spine-26)
+================================
+
+spine-26 takes spine-22's clock-tree database, the ``make ci`` flow at
+commit f125e20, through the routing stages of ``make signoff`` as they
+stand at commit 2b6e0a1: global route and antenna repair on the guides
+(flow/global_route.tcl, repair left out with CFP_GRT_REPAIR = 0), detailed
+routing bounded at rounds 0 and 1, fill cells, the final report and the
+GDS, all at 8 threads (7 for detailed routing). The stock global-route
+step stopped twice on the way, first on GRT-0116 when its last
+incremental round after power recovery was run without congestion allowed,
+then on GRT-0045 when antenna repair was called inside an incremental
+round. Both led to the own stage script. The final report stopped on
+PSM-0028, because the platform names its supplies VDD and VSS, so the
+flow now names VPWR and VGND.
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 2945 diodes.
+   [INFO GRT-0012] Found 232 antenna violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO DRT-0199]   Number of violations = 918152.
+   [INFO DRT-0199]   Number of violations = 729654.
+   Total wire length = 3620495 um.
+
+Antenna repair added 5,899 diodes in five rounds, since the detoured nets
+are long. Round 0 of detailed routing took 45 minutes and left 918,152
+markers, round 1 another 45 minutes and 729,654, most of them shorts on
+met1 and met2 where the guides cross the macros. An earlier copy of the
+pass, bounded at three rounds, was stopped in its round 0 so that this one
+had the cores, since further rounds take most of an hour each without a
+change of cause.
+
+The full ``signoff run signoff/cfp.toml`` on the GDS and final database of
+spine-26 took 16 minutes and ended SIGNOFF FAIL. Every failing item
+is either a check whose pending row it proved stale, or one of the items
+below, which now stand in signoff/pending. The constant outputs (unused
+hrdata bits and the zero bits of the color pixel) and the unread
+htrans[0] were listed under [[allow]] after this run. Run again on the
+same database at commit 2b6e0a1, with that list and those entries, the
+command ends as below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cfp (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+.. table:: Sign-off of spine-26 (both modes, three corners)
+
+   ===========  ==================================================================
+   Check        Result
+   ===========  ==================================================================
+   passed       lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+                crossings, placement, macros, grid, power, ir, corners,
+                parasitics, sdc, constrained, exceptions, goals
+   routing      44,336 router markers, 141,529 shorts
+   antenna      245 nets over the ratio
+   drc          124,196 markers (56,766 m1.2, 30,311 m2.2, 15,817 m1.7)
+   lvs          1,418 shorts, 101,583 wires on the SRAMs' met1
+   slack        see the next table
+   clocks       clk port skew 3.84 ns at ss, clock-pin slew 4.11 ns at tt
+   electrical   6,391 pins over the slew limit at ss (worst 28.2 ns)
+   ===========  ==================================================================
+
+The worst slack per mode and corner is given below, from the same run.
+
+.. table:: Worst slack of spine-26 (ns)
+
+   =====  ===========  ======  ======
+   Mode   Corner       Setup   Hold
+   =====  ===========  ======  ======
+   func   ss_100C_1v60 -38.27  -5.95
+   func   tt_025C_1v80 -15.47  -3.74
+   func   ff_n40C_1v95  -3.26  -2.21
+   shift  ss_100C_1v60  -5.24  -5.95
+   shift  tt_025C_1v80  +7.82  -3.74
+   shift  ff_n40C_1v95  +9.86  -2.21
+   =====  ===========  ======  ======
+
+The worst setup path (u_corr_slice.count[0] to out_data[24]) drives 0.66
+to 1.08 pF through unit-drive gates whose nets detour around the macros,
+so its slews reach 16 ns. Power on the bench workload is 166.3 mW at the
+typical corner (108.0 mW in the SRAMs), and the static drop is 0.071% (1.14
+mV), fed over the met5 straps, against the 2% limit. The hand-off views
+(``make views``) were written from the same database: the slow timing
+model reads -38.25 ns of setup and -5.67 ns of hold, the fast one -3.02 and
+-2.03 ns, without the driving cell that sign-off adds.
+
+Of the project's own checks (scripts/own_checks.sh) on the final database,
+the approved cells, the scan shift through all six chains (0 of 96 bits
+wrong per chain), both utilization figures (45.13% by the specification,
+88.86% with the SRAMs), the south pins of the routed abstract against
+floorplan/pins.tcl (256 pins of 21 ports) and the latency (20 to 21 cycles)
+pass. Two fail. The four-state simulation of the final netlist sees
+scan_out unknown after reset, because each chain ends on a register
+without reset. The clock report first timed the final database with
+global-route estimates (3.70 ns of clk skew, 4.25 ns of clock-pin slew at
+the slow corner). It now extracts a routed database with each corner's
+rules and gives 6.52 ns of clk skew and 5.82 ns of slew at the slow corner,
+2.61 and 2.83 ns at the fast one, and 2.51 ns of hclk skew at the slow
+corner, so it fails as well.
+
+No run here was one uninterrupted ``make signoff`` from a clean checkout.
+The stages are the ones it runs, in its order, from the ``make ci`` flow
+folder, and the bound on detailed routing was set on the command line
+before it was committed.

@@ -34,3 +34,4 @@ spine-22,spine,global route,-2.526,-19.914,4.041,0.038,1.987,61580,,406671,55627
 spine-23,spine,global route (probe),-9.299,-860.889,0.557,0.167,0.924,78715,,391258,55644,"spine-22 settings with every soft channel blockage off (CFP_CHANNEL_BLOCKAGE = 0, CFP_EDGE_BLOCKAGE = 0); probe at placement"
 spine-24,spine,global route (probe),-7.061,-942.279,1.104,0.168,0.487,30452,,384162,53091,spine-22 settings without timing-driven placement (GPL_TIMING_DRIVEN = 0); probe at placement
 spine-25,spine,global route (probe),-2.976,-129.223,1.348,0.166,-0.302,27889,,378399,53920,spine-22 settings with routability-driven placement (GPL_ROUTABILITY_DRIVEN = 1); probe at placement
+spine-26,spine,"final (GDS, full sign-off)",-38.27,-9907,-3.256,-5.954,-2.835,61580,124196,421433,61526,"pass 4: spine-22's clock-tree database (make ci flow at f125e20) through flow/global_route.tcl (antenna repair, 5,899 diodes), two rounds of detailed routing, fill cells and GDS; slack, DRC and cells from the full signoff run (SIGNOFF FAIL, then OPEN with every failing item in signoff/pending); drc is the kit deck's marker count"

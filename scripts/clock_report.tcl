@@ -183,9 +183,32 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Parasitics
+# A routed database is extracted with this corner's rules, so that the
+# final layout is judged on its own wires.
+set routed_wires 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed_wires 1
+    break
+  }
+}
 if {$spef_file ne ""} {
   read_spef -corner $corner $spef_file
   set parasitics "SPEF $spef_file"
+} elseif {$routed_wires} {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  set rules [expr {$corner eq "slow" ? "$rules_dir/rules.openrcx.sky130A.max.calibre" : "$rules_dir/rules.openrcx.sky130A.min.calibre"}]
+  if {![file exists $rules]} {
+    stop "no extraction rules $rules"
+  }
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $rules
+  set extracted [file tempfile extracted_spef clock_report.spef]
+  close $extracted
+  write_spef $extracted_spef
+  read_spef -corner $corner $extracted_spef
+  file delete $extracted_spef
+  set parasitics "extracted from the routed database ($rules)"
 } elseif {![catch {grt::have_routes} routed] && $routed} {
   estimate_parasitics -global_routing
   set parasitics "estimate from global routing"
