@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ---------------------------------------------------------------------------
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
