@@ -208,6 +208,7 @@ foreach end $ends {
 set scan_en  [port_input_net $block scan_en]
 set latch    [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set buffer   [$db findMaster sky130_fd_sc_hd__buf_2]
+set and_gate [$db findMaster sky130_fd_sc_hd__and2_2]
 set lockups  0
 set report   {}
 
@@ -268,12 +269,15 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     $bterm disconnect
   }
   odb::dbNet_destroy $net
+  # The last flop has no reset, so scan_out is gated with scan_en and
+  # reads 0 in the functional mode instead of an unknown after reset.
   foreach bterm $ports {
-    set output [port_buffer $block $buffer $bterm scan_out_buffer_$chain]
-    set buffered [odb::dbNet_create $block $name]
+    set output [port_buffer $block $and_gate $bterm scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block $name]
     connect_pin $output A $previous
-    connect_pin $output X $buffered
-    $bterm connect $buffered
+    connect_pin $output B $scan_en
+    connect_pin $output X $gated
+    $bterm connect $gated
   }
   set tie_used 0
   foreach iterm [$tie getITerms] {

@@ -507,6 +507,13 @@ rules and gives 6.52 ns of clk skew and 5.82 ns of slew at the slow corner,
 2.61 and 2.83 ns at the fast one, and 2.51 ns of hclk skew at the slow
 corner, so it fails as well.
 
+flow/scan_stitch.tcl then gated each scan_out with scan_en (an and2 cell
+in place of the output buffer), so that the port reads 0 in the functional
+mode. Global placement of spine-22's floorplan with the new stitch gave
+six chains of 755 and 756 flops again, the four-state simulation of its
+netlist passed 10 of 10 outputs and the shift simulation 0 of 96 bits
+wrong per chain. No routed database has the change yet.
+
 No run here was one uninterrupted ``make signoff`` from a clean checkout.
 The stages are the ones it runs, in its order, from the ``make ci`` flow
 folder, and the bound on detailed routing was set on the command line

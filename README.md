@@ -71,8 +71,10 @@ described in `runs/*.rst`, the latest in `runs/closure.rst` (sections 14 to
   electrical items of signoff/pending. With guides over the macros,
   detailed routing was bounded at two rounds (flow/config.mk), and the
   repair after global routing was left out of spine-26.
-* The four-state simulation of the final netlist sees scan_out unknown
-  after reset, because each chain ends on a register without reset.
+* The four-state simulation of spine-26's final netlist sees scan_out
+  unknown after reset, because each chain ends on a register without
+  reset. The stitch now gates scan_out with scan_en, which passes on the
+  re-stitched placed netlist, but no routed database has it yet.
 * scripts/clock_report.tcl fails on the extracted final database (6.52 ns
   of clk skew and 5.82 ns of clock-pin slew at the slow corner), for the
   same detours.
