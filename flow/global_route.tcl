@@ -17,21 +17,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Repair with global-route parasitics
-# Each round reroutes incrementally, congestion allowed. CFP_GRT_REPAIR = 0
-# leaves the tree stage's repair as it is.
-if { ![info exists ::env(CFP_GRT_REPAIR)] || $::env(CFP_GRT_REPAIR) } {
+# Slew and capacitance repair buffers the nets that detour around the
+# macros, which placement estimates take as short. Timing repair on the
+# overflowed guides is off by default (CFP_GRT_REPAIR_TIMING), because
+# detailed routing moves those detours again and the run has no bound.
+if { $::env(CFP_GRT_REPAIR_DESIGN) } {
   global_route -start_incremental
   repair_design_helper
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-
   estimate_parasitics -global_routing
+}
+
+if { $::env(CFP_GRT_REPAIR_TIMING) } {
   global_route -start_incremental
   repair_timing_helper
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  estimate_parasitics -global_routing
 }
 
 # Antennas
