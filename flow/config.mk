@@ -122,7 +122,7 @@ include $(PROJECT)/flow/cts.mk
 # Global route, its repair and antenna repair run in flow/global_route.tcl
 # (make groute), which hooks pre_global_route.tcl and post_global_route.tcl.
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
-export CFP_GRT_REPAIR_DESIGN ?= 1
+export CFP_GRT_REPAIR_DESIGN ?= 0
 export CFP_GRT_REPAIR_TIMING ?= 0
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 

@@ -17,10 +17,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Repair with global-route parasitics
-# Slew and capacitance repair buffers the nets that detour around the
-# macros, which placement estimates take as short. Timing repair on the
-# overflowed guides is off by default (CFP_GRT_REPAIR_TIMING), because
-# detailed routing moves those detours again and the run has no bound.
+# Both repairs are off by default (CFP_GRT_REPAIR_DESIGN and _TIMING).
+# On the overflowed guides slew and capacitance repair made no progress
+# past its first 1,000 of 56,415 nets in 10 minutes, and timing repair has
+# no bound there.
 if { $::env(CFP_GRT_REPAIR_DESIGN) } {
   global_route -start_incremental
   repair_design_helper
