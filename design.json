@@ -63,7 +63,7 @@
    "+test=framing",
    "+test=ahb",
    "+test=commit",
-   "+test=reset",
+   "+test=reset,gates",
    "+test=handshake +verilator+rand+reset+2 +verilator+seed+3",
    "+test=persist",
    "+test=align"

@@ -936,6 +936,8 @@ module cfp_tb;
   logic [33:0] color_last;
   bit          fwr_pending;
   logic [63:0] fwr_last;
+  bit          color_collect;
+  logic [33:0] color_seen [$];
 
   function automatic void clk_drive();
     sources_drive();
@@ -1013,7 +1015,11 @@ module cfp_tb;
         frame_len = 0;
       end
       frame_len++;
-      check_color(color_beat);
+      if (color_collect) begin
+        color_seen.push_back(color_beat);
+      end else begin
+        check_color(color_beat);
+      end
       if (color_beats == 0) begin
         first_out = cyc;
       end
@@ -2460,6 +2466,288 @@ module cfp_tb;
     check_counts(1, "align one-line frames");
   endtask
 
+  // In test_mode every clock gate is on, so every register behind a gate
+  // takes its input on each clk edge. A pipeline held by m_color_tready then
+  // fills with the pixel at the head of its inputs, and the pixels that it
+  // releases carry that pixel's color. A stage whose gate stays off keeps the
+  // pixel that it held, and that pixel's color leaves instead. The same holds
+  // for the register sets: a staging write reaches the held pixels without a
+  // COMMIT, through the committed set, the core copy and each unit's copy.
+  localparam int          GATES_BEATS     = 64;
+  localparam int          GATES_SETTLE    = 40;
+  localparam logic [63:0] GATES_STRONG    = {24'h40_0000, 20'h1_8000, 20'h2_0000};
+  localparam logic [15:0] GATES_ECHO_HIGH = 16'hF000;
+  localparam logic [15:0] GATES_ECHO_LOW  = 16'h0100;
+  localparam logic [31:0] GATES_BMODE_MAX = 32'h8000;
+  localparam logic [31:0] GATES_VAR_MAX   = 32'd100;
+
+  // m_color leaves through a two-entry buffer that holds its pixels in every
+  // mode, so the first three beats are zero: the two pixels held there and
+  // the neighbour of the second
+  localparam int GATES_ZERO_LEAD = 3;
+
+  // Zero R1 and R0 give VEL 71, VAR 0 and PCODE 0, in color under the defaults
+  localparam logic [31:0] GATES_ZERO_COLOR = 32'h0100_0047;
+
+  // The strong beat keeps R0 = 2^22 (PCODE 176) and has VAR 246, so
+  // GATES_VAR_MAX leaves it without color
+  localparam logic [31:0] GATES_STRONG_HIDDEN = 32'h00B0_0000;
+
+  // One line of zero beats, strong from first up to stop
+  function automatic void gates_play(int first, int stop);
+    bit in_run;
+
+    for (int i = 0; i < GATES_BEATS; i++) begin
+      in_run         = (i >= first && i < stop);
+      corr_mem[i]    = {1'b0, i == 0, in_run ? GATES_STRONG : 64'd0};
+      bmode_mem[i]   = {1'b0, i == 0, in_run ? GATES_ECHO_HIGH : GATES_ECHO_LOW};
+      src_play[0][i] = i;
+      src_play[1][i] = i;
+    end
+    for (int s = 0; s < 2; s++) begin
+      src_nplay[s] = GATES_BEATS;
+      src_pos[s]   = 0;
+      src_hold[s]  = 1'b0;
+      src_gap[s]   = 0;
+      src_pause[s] = 1'b0;
+      source_gaps(s, 0, 0, 0, 0, 0, 0, 0);
+    end
+  endfunction
+
+  // Play the line with m_color held, until the inputs stop and the held
+  // pipeline has settled; taken is the number of beats accepted meanwhile
+  task automatic gates_hold(string what, int first, int stop, output int taken);
+    int     moved;
+    longint still;
+    longint since;
+
+    sink_policy(0, 0, 0, 0, 0);
+    sink_policy(1, 0, 0, 0, 0);
+    color_seen.delete();
+    gates_play(first, stop);
+    since = cyc;
+    moved = 0;
+    still = 0;
+    taken = 0;
+    while (src_pos[0] == 0 || still < GATES_SETTLE) begin
+      @(posedge clk);
+      if (src_pos[0] != moved) begin
+        moved = src_pos[0];
+        still = 0;
+      end else begin
+        still++;
+      end
+      if (cyc - since > 2000) begin
+        fail($sformatf("%s: the inputs took no beat or never stopped (%0d beats)", what,
+                       src_pos[0]));
+        return;
+      end
+    end
+    taken = src_pos[0];
+    if (src_pos[1] != taken) begin
+      fail($sformatf("%s: %0d correlation and %0d B-mode beats taken while held", what, taken,
+                     src_pos[1]));
+    end
+  endtask
+
+  // Take every pixel; the frame words stay in the write-back FIFO
+  task automatic gates_release(string what, int taken);
+    longint since;
+
+    color_collect = 1'b1;
+    sink_policy(0, 100, 0, 0, 0);
+    since = cyc;
+    while (src_pos[0] < GATES_BEATS || src_pos[1] < GATES_BEATS) begin
+      @(posedge clk);
+      if (cyc - since > 2000) begin
+        fail($sformatf("%s: beats %0d and %0d of %0d taken after the release", what, src_pos[0],
+                       src_pos[1], GATES_BEATS));
+        break;
+      end
+    end
+    repeat (2 * LATENCY) @(posedge clk);
+    sink_policy(0, 0, 0, 0, 0);
+    color_collect = 1'b0;
+    if (color_seen.size() < taken) begin
+      fail($sformatf("%s: %0d pixels left after the release, %0d beats were held", what,
+                     color_seen.size(), taken));
+    end
+  endtask
+
+  // Every pixel has the zero color or the other color given, which must
+  // then show at least once
+  function automatic void gates_check(string what, logic [31:0] other = GATES_ZERO_COLOR);
+    string       expected;
+    logic [31:0] pixel;
+    int          wrong;
+    int          shown;
+
+    expected = (other == GATES_ZERO_COLOR) ? $sformatf("%08h", other)
+                                           : $sformatf("%08h or %08h", GATES_ZERO_COLOR, other);
+    wrong = 0;
+    shown = 0;
+    for (int i = 0; i < color_seen.size(); i++) begin
+      pixel = color_seen[i][31:0];
+      if (pixel != GATES_ZERO_COLOR && pixel != other) begin
+        if (wrong < 4) begin
+          fail($sformatf("%s: pixel %0d of %0d is %08h, expected %s", what, i, color_seen.size(),
+                         pixel, expected));
+        end
+        wrong++;
+      end else if (pixel != GATES_ZERO_COLOR) begin
+        shown++;
+      end
+    end
+    if (other != GATES_ZERO_COLOR && shown == 0) begin
+      fail($sformatf("%s: no pixel is %08h", what, other));
+    end
+    info($sformatf("%s: %0d pixels, %0d of them %08h, %0d wrong", what, color_seen.size(),
+                   color_seen.size() - shown - wrong, GATES_ZERO_COLOR, wrong));
+  endfunction
+
+  task automatic gates_core_reset();
+    fork
+      core_reset(4, -1);
+    join_none
+    #(0.1);
+    wait (rst_n);
+    wait_ready("gates core reset");
+  endtask
+
+  // Staging registers written while the strong line is held, with no COMMIT:
+  // every pixel released takes the new value
+  task automatic gates_setting(string what, logic [11:0] addr [$], logic [31:0] value,
+                               int held, logic [31:0] other = GATES_ZERO_COLOR);
+    int taken;
+
+    gates_core_reset();
+    gates_hold(what, GATES_ZERO_LEAD, GATES_BEATS, taken);
+    if (taken != held) begin
+      fail($sformatf("%s: %0d beats taken while held, %0d before", what, taken, held));
+    end
+    foreach (addr[i]) begin
+      void'(wr(addr[i], value));
+    end
+    ahb_flush();
+    repeat (GATES_SETTLE) @(posedge clk);
+    gates_release(what, taken);
+    gates_check(what, other);
+    foreach (addr[i]) begin
+      for (int k = 0; k < SET_REGS; k++) begin
+        if (set_addr(k) == addr[i]) begin
+          void'(wr(addr[i], set_default(k)));
+        end
+      end
+    end
+    ahb_flush();
+  endtask
+
+  // Every clock gate on in test_mode, seen in the pixels of a held pipeline.
+  // scan_en stays low: in the netlists it selects the scan input of every
+  // flip-flop, so a held pipeline means nothing there.
+  task automatic test_gates();
+    int held;
+    int taken;
+
+    start_run();
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+
+    // Zero beats only, for the number of beats that the held pipeline takes
+    gates_hold("zero line", GATES_BEATS, GATES_BEATS, held);
+    gates_release("zero line", held);
+    gates_check("zero line");
+    info($sformatf("%0d beats taken while m_color was held", held));
+    if (held <= GATES_ZERO_LEAD + 2) begin
+      fail($sformatf("only %0d beats taken while m_color was held", held));
+    end
+
+    // Strong beats behind the pixels at m_color, up to the two beats left in
+    // each input skid buffer, which head the inputs. Their echo is above
+    // BMODE_MAX, so a sideband register that kept its pixel shows as well.
+    gates_core_reset();
+    void'(wr(BMODE_MAX, GATES_BMODE_MAX));
+    ahb_flush();
+    gates_hold("strong beats held", GATES_ZERO_LEAD, held - 2, taken);
+    if (taken != held) begin
+      fail($sformatf("strong beats held: %0d beats taken while held, %0d before", taken, held));
+    end
+    gates_release("strong beats held", taken);
+    gates_check("strong beats held");
+    void'(wr(BMODE_MAX, set_default(12)));
+    ahb_flush();
+
+    // The register sets, one unit's copy at a time
+    gates_setting("axial taps zero", '{AXIAL_COEF0, AXIAL_COEF1, AXIAL_COEF2}, 32'd0, held);
+    gates_setting("lateral weights zero", '{LAT_W0, LAT_W1, LAT_W2}, 32'd0, held);
+    gates_setting("VAR_MAX below the strong beats", '{VAR_MAX}, GATES_VAR_MAX, held,
+                  GATES_STRONG_HIDDEN);
+
+    // Back to the functional mode, out of reset with nothing in flight
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    sink_policy(0, 100, 0, 0, 0);
+    sink_policy(1, 100, 0, 0, 0);
+    both_resets(4, 4, -1);
+    wait_ready("gates functional reset");
+  endtask
+
+  // ===========================================================================
+  // Dispatch
+  // ===========================================================================
+
+  string test_list;
+  string test_names [$];
+
+  task automatic run_test();
+    if (test_name == "workload") begin
+      test_workload();
+    end else if (test_name == "gaps") begin
+      test_gaps();
+    end else if (test_name == "random") begin
+      test_random();
+    end else if (test_name == "starve") begin
+      test_starve();
+    end else if (test_name == "framing") begin
+      test_framing();
+    end else if (test_name == "ahb") begin
+      test_ahb();
+    end else if (test_name == "commit") begin
+      test_commit();
+    end else if (test_name == "reset") begin
+      test_reset();
+    end else if (test_name == "handshake") begin
+      test_handshake();
+    end else if (test_name == "persist") begin
+      test_persist();
+    end else if (test_name == "align") begin
+      test_align();
+    end else if (test_name == "gates") begin
+      test_gates();
+    end else begin
+      finish_fail({"unknown test ", test_name});
+    end
+  endtask
+
+  // Nothing more may leave, and the frame memory holds no more than the
+  // last two frames, with persistence on or off
+  task automatic check_end();
+    ahb_flush();
+    repeat (200) @(posedge clk);
+    info($sformatf("frame memory holds %0d words at the end, the last two frames %0d",
+                   fm_word.size(), frame_len + frame_len_before));
+    if (fm_word.size() > frame_len + frame_len_before) begin
+      fail($sformatf("%0d frame words never taken back, the last two frames have %0d",
+                     fm_word.size(), frame_len + frame_len_before));
+    end
+    if (gc != grp_total || gf != grp_total) begin
+      fail($sformatf("expected output left over: group %0d of %0d (color), %0d (frame words)",
+                     gc, grp_total, gf));
+    end
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2487,6 +2775,7 @@ module cfp_tb;
     rst_was_low      = 1'b0;
     fed_since_reset  = 2'b00;
     color_pending    = 1'b0;
+    color_collect    = 1'b0;
     color_last       = '0;
     fwr_pending      = 1'b0;
     fwr_last         = '0;
@@ -2526,8 +2815,8 @@ module cfp_tb;
     hrst_end        = 0;
     ahb_hold_new    = 1'b0;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
@@ -2537,52 +2826,34 @@ module cfp_tb;
     end
     prng = {seed, 32'h9E37_79B9} ^ 64'h2545_F491_4F6C_DD1D;
     void'(rnd());
-    load_case();
     watchdog_ns = 4.0e6;
-    info($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
 
-    if (test_name == "workload") begin
-      test_workload();
-    end else if (test_name == "gaps") begin
-      test_gaps();
-    end else if (test_name == "random") begin
-      test_random();
-    end else if (test_name == "starve") begin
-      test_starve();
-    end else if (test_name == "framing") begin
-      test_framing();
-    end else if (test_name == "ahb") begin
-      test_ahb();
-    end else if (test_name == "commit") begin
-      test_commit();
-    end else if (test_name == "reset") begin
-      test_reset();
-    end else if (test_name == "handshake") begin
-      test_handshake();
-    end else if (test_name == "persist") begin
-      test_persist();
-    end else if (test_name == "align") begin
-      test_align();
-    end else begin
-      finish_fail({"unknown test ", test_name});
+    // Tests named together (+test=reset,gates) run in turn
+    test_names.delete();
+    test_name = "";
+    for (int i = 0; i < test_list.len(); i++) begin
+      if (test_list.getc(i) == ",") begin
+        test_names.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, test_list.substr(i, i)};
+      end
     end
+    test_names.push_back(test_name);
 
-    // Nothing more may leave, and the frame memory holds no more than the
-    // last two frames, with persistence on or off
-    ahb_flush();
-    repeat (200) @(posedge clk);
-    info($sformatf("frame memory holds %0d words at the end, the last two frames %0d",
-                   fm_word.size(), frame_len + frame_len_before));
-    if (fm_word.size() > frame_len + frame_len_before) begin
-      fail($sformatf("%0d frame words never taken back, the last two frames have %0d",
-                     fm_word.size(), frame_len + frame_len_before));
-    end
-    if (gc != grp_total || gf != grp_total) begin
-      fail($sformatf("expected output left over: group %0d of %0d (color), %0d (frame words)",
-                     gc, grp_total, gf));
+    foreach (test_names[n]) begin
+      test_name = test_names[n];
+
+      // gates makes its own beats and has no case file
+      if (test_name != "gates") begin
+        load_case();
+      end
+      info($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+      run_test();
+      check_end();
     end
     if (errors != 0) begin
-      finish_fail(test_name);
+      finish_fail(test_list);
     end else if (!finished) begin
       finished = 1'b1;
       $display("BENCH PASS");
