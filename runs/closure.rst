@@ -518,3 +518,72 @@ No run here was one uninterrupted ``make signoff`` from a clean checkout.
 The stages are the ones it runs, in its order, from the ``make ci`` flow
 folder, and the bound on detailed routing was set on the command line
 before it was committed.
+
+17  Repair on the guides
+========================
+
+With CFP_GRT_REPAIR_DESIGN = 1, flow/global_route.tcl ran repair_design on
+spine-22's clock-tree database after the 30 rounds of global routing. It
+reported its first 1,000 of 56,415 nets and then made no more progress in
+more than ten minutes, at 160% CPU. A stack taken with gdb shows every
+repeater that repair_design makes asking the global router to reroute the
+dirty nets, through maze routing in a grid that has no free capacity left.
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::mazeRouteMSMD(...)
+   #4  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #5  est::EstimateParasitics::ensureWireParasitic(...)
+   #6  rsz::Resizer::resizeToTargetSlew(...)
+   #7  rsz::RepairDesign::makeRepeater(...)
+
+A first ``make signoff`` started with the repair on reached the same point
+and was stopped. Both repairs on the guides are off by default again
+(commit 636c380), as in spine-26, and the repair after the tree is the last
+one before detailed routing. On a grid that converges the repair costs
+one incremental route per repeater batch, so it can be switched on with
+CFP_GRT_REPAIR_DESIGN = 1.
+
+18  Outline probes below the specified utilization
+==================================================
+
+Section 14 concludes that the row channels of the 45% outline cannot carry
+the crossing buses. To test that conclusion, the flow of commit 636c380 was
+run from synthesis to the global-route probe at placement with two larger
+outlines, each at width over height 1.45, on the frozen RTL and with every
+other setting unchanged. The outlines come from the same sizing as
+flow/outline.py at 35% and 30%. util-45 is the probe on the placed
+database of the clean ``make signoff`` of section 19. These probes are
+diagnostics only. The specification's 45% stays the outline of the design.
+
+.. table:: Global-route probe at placement by outline (4 threads)
+
+   ========  ===========  =================  ========  ======  ========  ======  =========
+   Run       Utilization  Core (um)          Row       Spine   Overflow  WNS     SRAM read
+                                             channels  (um)              (ns)    (ns)
+                                             (um)
+   ========  ===========  =================  ========  ======  ========  ======  =========
+   util-45   45%          2098.06 x 1447.04  80.8      339.9   25,828    -2.33   -0.11
+   util-35   35%          2173.04 x 1498.72  132.5     414.9   15,349    -1.08   -0.49
+   util-30   30%          2228.24 x 1536.80  170.6     470.1   6,367     -3.00   -2.79
+   util-30w  30%          2228.24 x 1536.80  170.6     394.1   4,602     -9.14   -0.81
+   ========  ===========  =================  ========  ======  ========  ======  =========
+
+The overflow falls with the row channels, so the crossing demand of section
+14 is real. It does not vanish at 30%, though. Of util-30's 6,367 units,
+6,190 lie on tiles over the macros, and the nets behind them are mostly
+the write-back FIFO's read capture and output staging in the 24 um east
+edge channel and the line buffer's address and select nets in the 18 um
+west pair channel. These run upright for up to 700 um along the macros'
+pin sides, and the router pushes them onto the tiles beside the channel.
+Only 926 units of util-45's report lie in the spine, 33 at 35% and none at
+30%. util-30w doubles the edge and pair channels (36 and 48 um at the
+edges, 36 and 48 um between the pairs) at the cost of 76 um of spine: the
+overflow falls to 4,602, but the spine's paths then miss by 9.14 ns. The
+upright capacity beside the macros is therefore the next limit once the
+row channels are wide enough, and a routable floorplan needs both a larger
+outline and wider side channels. The 45% outline leaves room for neither,
+so routing stays open.
+
+The pictures runs/congestion_util45.png, runs/congestion_util35.png and
+runs/congestion_util30.png show the probes' congestion maps.

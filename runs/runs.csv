@@ -35,3 +35,7 @@ spine-23,spine,global route (probe),-9.299,-860.889,0.557,0.167,0.924,78715,,391
 spine-24,spine,global route (probe),-7.061,-942.279,1.104,0.168,0.487,30452,,384162,53091,spine-22 settings without timing-driven placement (GPL_TIMING_DRIVEN = 0); probe at placement
 spine-25,spine,global route (probe),-2.976,-129.223,1.348,0.166,-0.302,27889,,378399,53920,spine-22 settings with routability-driven placement (GPL_ROUTABILITY_DRIVEN = 1); probe at placement
 spine-26,spine,"final (GDS, full sign-off)",-38.27,-9907,-3.256,-5.954,-2.835,61580,124196,421433,61526,"pass 4: spine-22's clock-tree database (make ci flow at f125e20) through flow/global_route.tcl (antenna repair, 5,899 diodes), two rounds of detailed routing, fill cells and GDS; slack, DRC and cells from the full signoff run (SIGNOFF FAIL, then OPEN with every failing item in signoff/pending); drc is the kit deck's marker count"
+util-35,spine,global route (probe),-1.084,-61.490,1.470,0.167,-0.489,15349,,377408,54028,"diagnostic outline at 35% utilization (core 2173.04 x 1498.72 um, 1.45), flow of commit 636c380 otherwise unchanged; probe at placement (runs closure, section 18)"
+util-30,spine,global route (probe),-3.002,-86.958,1.479,0.091,-2.788,6367,,378558,54058,"diagnostic outline at 30% utilization (core 2228.24 x 1536.80 um, 1.45); 6,190 of the overflow on tiles beside the pair and edge channels; probe at placement (runs closure, section 18)"
+util-30w,spine,global route (probe),-9.140,-479.216,1.323,0.014,-0.809,4602,,391706,55384,"util-30 with edge and pair channels of 36/48 and 36/48 um instead of 18/24 and 18/32 (spine 394 um); probe at placement (runs closure, section 18)"
+util-45,spine,global route (probe),-2.330,-109.537,0.977,0.104,-0.108,25828,,378796,53988,"placed database of the clean make signoff at commit 636c380 (45%, the specification's outline); probe at placement (runs closure, section 18)"
