@@ -938,6 +938,8 @@ module cfp_tb;
   logic [63:0] fwr_last;
   bit          color_collect;
   logic [33:0] color_seen [$];
+  bit          fwr_collect;
+  logic [63:0] fwr_seen [$];
 
   function automatic void clk_drive();
     sources_drive();
@@ -1027,8 +1029,12 @@ module cfp_tb;
       color_beats++;
     end
     if (m_fwr_tvalid && m_fwr_tready) begin
-      check_fwr(m_fwr_tdata);
-      fm_write(m_fwr_tdata);
+      if (fwr_collect) begin
+        fwr_seen.push_back(m_fwr_tdata);
+      end else begin
+        check_fwr(m_fwr_tdata);
+        fm_write(m_fwr_tdata);
+      end
     end
   endfunction
 
@@ -2480,11 +2486,18 @@ module cfp_tb;
   localparam logic [15:0] GATES_ECHO_LOW  = 16'h0100;
   localparam logic [31:0] GATES_BMODE_MAX = 32'h8000;
   localparam logic [31:0] GATES_VAR_MAX   = 32'd100;
+  localparam int          GATES_WORDS     = 8;
+  localparam int          GATES_RAMP      = 64;
+
+  // Eight beats give seven pixels, few enough to be held by m_color's buffer,
+  // the threshold unit and the estimator alone
+  localparam int GATES_BURST = 8;
 
   // m_color leaves through a two-entry buffer that holds its pixels in every
   // mode, so the first three beats are zero: the two pixels held there and
   // the neighbour of the second
   localparam int GATES_ZERO_LEAD = 3;
+  localparam int GATES_BUFFERED  = 2;
 
   // Zero R1 and R0 give VEL 71, VAR 0 and PCODE 0, in color under the defaults
   localparam logic [31:0] GATES_ZERO_COLOR = 32'h0100_0047;
@@ -2493,19 +2506,23 @@ module cfp_tb;
   // GATES_VAR_MAX leaves it without color
   localparam logic [31:0] GATES_STRONG_HIDDEN = 32'h00B0_0000;
 
-  // One line of zero beats, strong from first up to stop
-  function automatic void gates_play(int first, int stop);
+  // Zero beats, strong from first up to stop, in lines of line_len (one
+  // line when 0)
+  function automatic void gates_play(int first, int stop, int beats = GATES_BEATS,
+                                     int line_len = 0);
     bit in_run;
+    bit last;
 
-    for (int i = 0; i < GATES_BEATS; i++) begin
+    for (int i = 0; i < beats; i++) begin
       in_run         = (i >= first && i < stop);
-      corr_mem[i]    = {1'b0, i == 0, in_run ? GATES_STRONG : 64'd0};
-      bmode_mem[i]   = {1'b0, i == 0, in_run ? GATES_ECHO_HIGH : GATES_ECHO_LOW};
+      last           = (line_len > 0) && (i % line_len == line_len - 1);
+      corr_mem[i]    = {last, i == 0, in_run ? GATES_STRONG : 64'd0};
+      bmode_mem[i]   = {last, i == 0, in_run ? GATES_ECHO_HIGH : GATES_ECHO_LOW};
       src_play[0][i] = i;
       src_play[1][i] = i;
     end
     for (int s = 0; s < 2; s++) begin
-      src_nplay[s] = GATES_BEATS;
+      src_nplay[s] = beats;
       src_pos[s]   = 0;
       src_hold[s]  = 1'b0;
       src_gap[s]   = 0;
@@ -2514,21 +2531,15 @@ module cfp_tb;
     end
   endfunction
 
-  // Play the line with m_color held, until the inputs stop and the held
-  // pipeline has settled; taken is the number of beats accepted meanwhile
-  task automatic gates_hold(string what, int first, int stop, output int taken);
+  // Until the inputs have stopped for GATES_SETTLE cycles
+  task automatic gates_settle(string what);
     int     moved;
     longint still;
     longint since;
 
-    sink_policy(0, 0, 0, 0, 0);
-    sink_policy(1, 0, 0, 0, 0);
-    color_seen.delete();
-    gates_play(first, stop);
     since = cyc;
-    moved = 0;
+    moved = src_pos[0];
     still = 0;
-    taken = 0;
     while (src_pos[0] == 0 || still < GATES_SETTLE) begin
       @(posedge clk);
       if (src_pos[0] != moved) begin
@@ -2543,6 +2554,17 @@ module cfp_tb;
         return;
       end
     end
+  endtask
+
+  // Play the line with m_color held, until the inputs stop and the held
+  // pipeline has settled; taken is the number of beats accepted meanwhile
+  task automatic gates_hold(string what, int first, int stop, output int taken,
+                            input int beats = GATES_BEATS);
+    sink_policy(0, 0, 0, 0, 0);
+    sink_policy(1, 0, 0, 0, 0);
+    color_seen.delete();
+    gates_play(first, stop, beats);
+    gates_settle(what);
     taken = src_pos[0];
     if (src_pos[1] != taken) begin
       fail($sformatf("%s: %0d correlation and %0d B-mode beats taken while held", what, taken,
@@ -2557,11 +2579,11 @@ module cfp_tb;
     color_collect = 1'b1;
     sink_policy(0, 100, 0, 0, 0);
     since = cyc;
-    while (src_pos[0] < GATES_BEATS || src_pos[1] < GATES_BEATS) begin
+    while (src_pos[0] < src_nplay[0] || src_pos[1] < src_nplay[1]) begin
       @(posedge clk);
       if (cyc - since > 2000) begin
         fail($sformatf("%s: beats %0d and %0d of %0d taken after the release", what, src_pos[0],
-                       src_pos[1], GATES_BEATS));
+                       src_pos[1], src_nplay[0]));
         break;
       end
     end
@@ -2642,6 +2664,158 @@ module cfp_tb;
     ahb_flush();
   endtask
 
+  // A burst shorter than the held pipeline leaves a bubble at the head of the
+  // inputs. The valid flags behind gates take it on every edge, so the held
+  // pixels behind m_color's buffer are lost and only the buffered ones leave.
+  task automatic gates_burst();
+    int taken;
+
+    gates_core_reset();
+    gates_hold("burst", GATES_BURST, GATES_BURST, taken, GATES_BURST);
+    if (taken != GATES_BURST) begin
+      fail($sformatf("burst: %0d of %0d beats taken while held", taken, GATES_BURST));
+    end
+    gates_release("burst", 0);
+    if (color_seen.size() != GATES_BUFFERED) begin
+      fail($sformatf("burst: %0d pixels left after the release, expected the %0d buffered",
+                     color_seen.size(), GATES_BUFFERED));
+    end
+    gates_check("burst");
+  endtask
+
+  // Lines 0 and 1 and the first pixel of line 2 are strong. Line 2 is held
+  // with its last beat at the head of the inputs (the first of the two beats
+  // left in each skid buffer), which LINE_LEN = held - 1 gives. The held
+  // pixels then also take the head's words from the line buffer, and from
+  // its line start registers, so every pixel of line 2 behind the buffered
+  // ones has the zero color. A line buffer register that kept its word
+  // shows line 0 or 1 instead.
+  task automatic gates_lines(int held);
+    int     length;
+    int     taken;
+    longint since;
+
+    length = held - 1;
+    void'(wr(LINE_LEN, 32'(length)));
+    ahb_flush();
+    gates_core_reset();
+
+    // Lines 0 and 1 leave in full
+    sink_policy(0, 100, 0, 0, 0);
+    sink_policy(1, 0, 0, 0, 0);
+    color_seen.delete();
+    color_collect = 1'b1;
+    gates_play(0, 2 * length, 4 * length, length);
+    corr_mem[2 * length][63:0] = GATES_STRONG;
+    src_nplay[0] = 2 * length;
+    src_nplay[1] = 2 * length;
+    since = cyc;
+    while (color_seen.size() < 2 * length) begin
+      @(posedge clk);
+      if (cyc - since > 2000) begin
+        fail($sformatf("lines: %0d of %0d pixels of lines 0 and 1 left", color_seen.size(),
+                       2 * length));
+        break;
+      end
+    end
+
+    // Line 2 held
+    sink_policy(0, 0, 0, 0, 0);
+    src_nplay[0] = 4 * length;
+    src_nplay[1] = 4 * length;
+    gates_settle("lines");
+    taken = src_pos[0] - 2 * length;
+    if (taken != held) begin
+      fail($sformatf("lines: %0d beats of line 2 taken while held, %0d before", taken, held));
+    end
+    gates_release("lines", taken);
+    if (color_seen.size() != 4 * length) begin
+      fail($sformatf("lines: %0d pixels of %0d left", color_seen.size(), 4 * length));
+    end
+    color_seen = color_seen[2 * length + GATES_BUFFERED : 3 * length - 1];
+    gates_check("held line 2");
+    void'(wr(LINE_LEN, set_default(13)));
+    ahb_flush();
+  endtask
+
+  // One line of words + 1 beats whose power rises from base, so that every
+  // frame word differs; the last beat only completes the pixel before it
+  function automatic void gates_ramp(int words, int base);
+    gates_play(words + 1, words + 1, words + 1);
+    for (int i = 0; i <= words; i++) begin
+      corr_mem[i][63:40] = 24'((base + i) << 10);
+    end
+  endfunction
+
+  // m_fwr leaves through a two-entry buffer behind the write-back FIFO's
+  // three output slots. With m_fwr held, each slot takes the slot above it,
+  // or the SRAM output, on every edge. The SRAM output is unknown after an
+  // edge without a read, so every held slot loses its word. test_mode is
+  // dropped before the release, so that the slots keep what they took.
+  task automatic gates_writeback();
+    string       what;
+    logic [63:0] reference [$];
+    bit          slot;
+    int          lost;
+
+    what = "write-back held";
+
+    // Reference words, in the functional mode
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    gates_core_reset();
+    sink_policy(0, 100, 0, 0, 0);
+    sink_policy(1, 100, 0, 0, 0);
+    color_collect = 1'b1;
+    fwr_collect = 1'b1;
+    fwr_seen.delete();
+    gates_ramp(GATES_WORDS, GATES_RAMP);
+    gates_settle(what);
+    reference = fwr_seen;
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+
+    // Held in test_mode, released in the functional mode
+    gates_core_reset();
+    sink_policy(1, 0, 0, 0, 0);
+    fwr_seen.delete();
+    gates_ramp(GATES_WORDS, GATES_RAMP);
+    gates_settle(what);
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    sink_policy(1, 100, 0, 0, 0);
+    repeat (GATES_SETTLE) @(posedge clk);
+    sink_policy(1, 0, 0, 0, 0);
+    color_collect = 1'b0;
+    fwr_collect = 1'b0;
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+
+    if (reference.size() != GATES_WORDS || fwr_seen.size() != GATES_WORDS) begin
+      fail($sformatf("%s: %0d and %0d words left, expected %0d", what, reference.size(),
+                     fwr_seen.size(), GATES_WORDS));
+      return;
+    end
+    lost = 0;
+    for (int i = 0; i < GATES_WORDS; i++) begin
+      slot = (i >= GATES_BUFFERED && i < GATES_BUFFERED + 3);
+      if (slot && fwr_seen[i] === reference[i]) begin
+        fail($sformatf("%s: word %0d kept its value %016h in a held slot", what, i,
+                       fwr_seen[i]));
+      end else if (!slot && fwr_seen[i] !== reference[i]) begin
+        fail($sformatf("%s: word %0d is %016h, expected %016h", what, i, fwr_seen[i],
+                       reference[i]));
+      end else if (slot) begin
+        lost++;
+      end
+    end
+    info($sformatf("%s: %0d words, %0d of them lost in the slots", what, GATES_WORDS, lost));
+  endtask
+
   // Every clock gate on in test_mode, seen in the pixels of a held pipeline.
   // scan_en stays low: in the netlists it selects the scan input of every
   // flip-flop, so a held pipeline means nothing there.
@@ -2683,6 +2857,11 @@ module cfp_tb;
     gates_setting("lateral weights zero", '{LAT_W0, LAT_W1, LAT_W2}, 32'd0, held);
     gates_setting("VAR_MAX below the strong beats", '{VAR_MAX}, GATES_VAR_MAX, held,
                   GATES_STRONG_HIDDEN);
+
+    // Valid flags, line buffer and write-back slots
+    gates_burst();
+    gates_lines(held);
+    gates_writeback();
 
     // Back to the functional mode, out of reset with nothing in flight
     @(posedge clk);
@@ -2776,6 +2955,7 @@ module cfp_tb;
     fed_since_reset  = 2'b00;
     color_pending    = 1'b0;
     color_collect    = 1'b0;
+    fwr_collect      = 1'b0;
     color_last       = '0;
     fwr_pending      = 1'b0;
     fwr_last         = '0;
