@@ -270,14 +270,19 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   odb::dbNet_destroy $net
   # The last flop has no reset, so scan_out is gated with scan_en and
-  # reads 0 in the functional mode instead of an unknown after reset.
+  # reads 0 in the functional mode instead of an unknown after reset. The
+  # port keeps an output buffer after the gate.
   foreach bterm $ports {
-    set output [port_buffer $block $and_gate $bterm scan_out_gate_$chain]
-    set gated [odb::dbNet_create $block $name]
-    connect_pin $output A $previous
-    connect_pin $output B $scan_en
-    connect_pin $output X $gated
-    $bterm connect $gated
+    set gate   [port_buffer $block $and_gate $bterm scan_out_gate_$chain]
+    set output [port_buffer $block $buffer $bterm scan_out_buffer_$chain]
+    set gated  [odb::dbNet_create $block scan_out_gated_$chain]
+    set driven [odb::dbNet_create $block $name]
+    connect_pin $gate A $previous
+    connect_pin $gate B $scan_en
+    connect_pin $gate X $gated
+    connect_pin $output A $gated
+    connect_pin $output X $driven
+    $bterm connect $driven
   }
   set tie_used 0
   foreach iterm [$tie getITerms] {
