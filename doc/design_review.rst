@@ -51,9 +51,10 @@ covers it. Bench runs are named by their plusargs, for example
    B5    the plan's utilization is not ``utilisation_pct``      medium    both figures reported by name                      scripts/utilization.tcl,
                                                                                                                              run spine-18
    B6    at 45% the row channels give each column pair          high      none within the specification: a larger outline    global route of spine-22,
-         80.8 um (about 300 tracks) for about 270                         or signal tracks over the macros; open in          sign-off of spine-26
-         crossing nets, so global route ends at 61,580 of                 sign-off (runs closure, section 14)
-         overflow
+         80.8 um (about 300 tracks) for about 270                         and wider side channels (probes at 35% and 30%     sign-off of spine-26,
+         crossing nets, so global route ends at 61,580 of                 left 15,349 and 6,367 of overflow, 4,602 with      probes util-35, util-30,
+         overflow                                                         doubled side channels); open in sign-off (runs     util-30w
+                                                                          closure, sections 14 and 18)
    N1    a LINE_LEN change with persistence on blended          high      a frame whose LINE_LEN differs has no prior; old   test=persist
          unrelated pixels and then hung on a word that                    words drained without stalling; N(f-1) bounds the
          depended on its own pixel                                        words a frame waits for (interface 4.5)

@@ -587,3 +587,125 @@ so routing stays open.
 
 The pictures runs/congestion_util45.png, runs/congestion_util35.png and
 runs/congestion_util30.png show the probes' congestion maps.
+
+19  Clean make signoff (spine-27)
+=================================
+
+spine-27 is one uninterrupted ``make signoff`` at 8 threads in a fresh
+clone of commit 636c380, with an empty flow folder. It rebuilt the level
+from synthesis to GDS and the hand-off views, ran ``signoff run
+signoff/cfp.toml`` and then the project's own checks, in 2 hours 15
+minutes. The stages and their figures are given below.
+
+.. table:: Stages of spine-27
+
+   ========================  =======  ==========================================
+   Stage                     Minutes  Result
+   ========================  =======  ==========================================
+   synthesis, floorplan      2        49,796 cells, outline of section 15
+   placement                 8        WNS -0.44 ns, SRAM read +2.13 ns
+   clock tree and repair     2        WNS -1.86 ns, hold +0.05 ns at ff
+   global route, antennas    29       61,757 overflow, 6,059 diodes, 182 nets left
+   detailed route            70       784,486 then 617,054 router markers
+   fill, final report, GDS   3        61,703 cells, 422,092 um2
+   views                     2        GDS, LEF, Liberty and SPEF at both corners
+   sign-off                  15       see below
+   own checks                5        six pass, the clock report fails
+   ========================  =======  ==========================================
+
+The sign-off inside ``make signoff`` ended SIGNOFF FAIL with 21 checks
+passed. Besides the open items of spine-26, two checks failed. The record
+check compared the run with runs/signoff.csv, which still held spine-26's
+figures (setup slack -45.71 against -38.27 ns). The parasitics check found
+one net (net12415, a buffered net of 700 um that runs up the west pair
+channel) with partial parasitics, because the two bounded rounds of
+detailed routing left it open. The electrical check also found the six
+scan_out ports driven by their scan_en gates without a buffer, which the
+stitch of commit e5527bd had introduced.
+
+.. code-block:: text
+
+   SIGNOFF FAIL cfp (not signed off): 21 passed; failed: parasitics, record; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The stitch now keeps an output buffer after each gate (commit e28c779).
+On a placement of spine-27's floorplan with that stitch the chains are 755
+and 756 flops long, the shift simulation reads 0 of 96 bits wrong per
+chain and the four-state simulation passes 10 of 10 outputs. No routed
+database has the buffer yet, so the electrical row of signoff/pending names
+it. The parasitics item joined the pending list. The full command was then
+run again with ``--record`` on spine-27's database at commit dc3c5a0, with
+the bench of section 20, and ended as below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cfp (not signed off): 21 passed; open: routing, antenna, drc, lvs, parasitics, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Worst slack of spine-27 (ns)
+
+   =====  ===========  ======  ======
+   Mode   Corner       Setup   Hold
+   =====  ===========  ======  ======
+   func   ss_100C_1v60 -45.71  -5.72
+   func   tt_025C_1v80 -17.49  -3.65
+   func   ff_n40C_1v95  -4.03  -2.18
+   shift  ss_100C_1v60 -16.71  -5.72
+   shift  tt_025C_1v80  +2.93  -3.65
+   shift  ff_n40C_1v95  +7.61  -2.18
+   =====  ===========  ======  ======
+
+The worst setup path now runs from hsel to the register file's read data
+(u_regs.hrdata[15]) and the worst hold path into the axial filter's scan
+input, both over nets that detour around the macros. The other figures of
+the run are given below.
+
+.. table:: Other sign-off figures of spine-27
+
+   ===============================  ==============================================
+   Figure                           Value
+   ===============================  ==============================================
+   static IR drop                   0.073% (1.17 mV), limit 2%
+   power on the bench workload      166.6 mW at tt (108.0 mW in the SRAMs)
+   DRC (kit deck)                   119,932 markers (55,258 m1.2, 28,881 m2.2)
+   LVS                              1,391 shorts, 104,155 wires on the SRAMs' met1
+   router markers (sign-off)        39,718, and 128,116 shorts
+   antenna                          241 nets over the ratio
+   clk port skew                    1.21 ns at ss (func), 3.51 ns (shift)
+   clock-pin slew                   5.72 ns at tt
+   utilization                      45.13% (specification), 88.88% with the SRAMs
+   ===============================  ==============================================
+
+Of the own checks, the approved cells, the scan shift, the four-state
+simulation (10 of 10, with the gated scan_out), both utilization figures,
+the south pins of the routed abstract and the latency (20 to 21 cycles)
+pass. The clock report fails on the extracted database (clk skew 6.09 ns
+and clock-pin slew 8.10 ns at the slow corner, 2.55 and 3.94 ns at the
+fast corner, against 1.0 and 1.5 ns), while hclk passes (0.74 and 0.19
+ns).
+
+20  Clock gates in test mode
+============================
+
+The one mutant that survived the bench tied a clock gate's test enable to
+0. No run asserted test_mode, and sign-off's design check rejects any
+checker bound inside the design. The reset run now goes on with a gates
+test at the ports. With test_mode asserted every clock gate is on, so a
+pipeline held by m_color_tready refills from the pixel at the head of its
+inputs, and the pixels it releases must all carry that pixel's color. Further
+phases hold a short burst (the valid gates), the third line of a frame (the
+line buffer's gates) and the frame-write stream (the write-back FIFO's
+output slots), and check register writes that reach held pixels without a
+COMMIT. With the test enable of every gate tied to 0 in a scratch copy
+of the RTL, the run fails, and so does the mutant that survived before.
+
+A sweep outside the repository cut one gate's test enable at a time on a
+scratch copy of the RTL. The test catches 34 of the 38 gates. The four that
+escape are the status snapshot gate, whose only effect is a fresher
+snapshot by about two hclk cycles, and the prefetch FIFO's three output
+slots, which refill from the SRAM's unknown output and feed the persistence
+unit's control bits. The test relies on facts of this design beyond the
+specification: data registers behind clock gates, the two-entry output
+buffer of m_color, the skid buffers of the inputs, and an SRAM model whose
+output is unknown after a cycle without a read. Mutants are now caught 30
+of 30 and 20 of 20, and coverage stays at 100% of lines and branches
+(``signoff run --only lock,design,bench,coverage,mutants`` at commit
+dc3c5a0).

@@ -39,3 +39,4 @@ util-35,spine,global route (probe),-1.084,-61.490,1.470,0.167,-0.489,15349,,3774
 util-30,spine,global route (probe),-3.002,-86.958,1.479,0.091,-2.788,6367,,378558,54058,"diagnostic outline at 30% utilization (core 2228.24 x 1536.80 um, 1.45); 6,190 of the overflow on tiles beside the pair and edge channels; probe at placement (runs closure, section 18)"
 util-30w,spine,global route (probe),-9.140,-479.216,1.323,0.014,-0.809,4602,,391706,55384,"util-30 with edge and pair channels of 36/48 and 36/48 um instead of 18/24 and 18/32 (spine 394 um); probe at placement (runs closure, section 18)"
 util-45,spine,global route (probe),-2.330,-109.537,0.977,0.104,-0.108,25828,,378796,53988,"placed database of the clean make signoff at commit 636c380 (45%, the specification's outline); probe at placement (runs closure, section 18)"
+spine-27,spine,"final (GDS, full sign-off)",-45.709,-4787,-4.029,-5.717,,61757,119932,422092,61703,"clean make signoff at commit 636c380, 8 threads, 2 h 15 min: global route 61,757 overflow, 6,059 diodes, two rounds of detailed routing (617,054 router markers), GDS, views, sign-off SIGNOFF FAIL (record stale, one open net), then OPEN with --record at dc3c5a0; hold is the slow corner's, the fast corner's -2.178; drc is the kit deck's marker count"
