@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 CHECK_LOGS = python3 flow/check_logs.py $(LOGS) $(REPORTS)
 
-.PHONY: lib synth floorplan place groute cts route final groute-probe picture routed-picture \
+.PHONY: lib synth floorplan place groute cts route eco final groute-probe picture routed-picture \
         check-cells check-floorplan early ci clean-flow signoff
 
 # ---------------------------------------------------------------------------
@@ -65,6 +65,12 @@ groute:
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(CHECK_LOGS) route
+
+# Repair with extracted parasitics on the routed block, which it replaces
+# (flow/eco.tcl)
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(CHECK_LOGS) eco
 
 final:
 	$(ORFS) do-final do-gds
@@ -259,6 +265,7 @@ signoff:
 	$(MAKE) cts
 	$(MAKE) groute
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) views
 	$(MAKE) rebuilt-views

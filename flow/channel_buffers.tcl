@@ -8,7 +8,7 @@
 # buffer in a row channel of every column that it crosses, fixed while
 # the block is placed again, which draws both ends toward that channel.
 # The channel is the one nearest to the net's pins that still has room.
-if { $::env(FLOORPLAN_STYLE) ne "strips" } {
+if { $::env(FLOORPLAN_STYLE) ni {strips spine} } {
   return
 }
 source $::env(CFP_FLOW_DIR)/strips.tcl

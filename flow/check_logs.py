@@ -20,7 +20,8 @@ STAGE_LOGS = {
     "place": ["3_*.log"],
     "cts": ["4_*.log"],
     "groute": ["5_1_*.log"],
-    "route": ["5_*.log"],
+    "route": ["5_2_*.log", "5_3_*.log"],
+    "eco": ["5_4_*.log"],
     "final": ["6_*.log"],
     "probe": ["probe.log"],
 }

@@ -106,8 +106,8 @@ else
   export PLACE_DENSITY_LB_ADDON ?= 0.05
 endif
 export GPL_ROUTABILITY_DRIVEN ?= 0
-# Strips: a fixed buffer in a row channel for every net between strips,
-# and a second placement (flow/channel_buffers.tcl)
+# A fixed buffer in a row channel for every net between two gaps of the
+# macro columns, and a second placement (flow/channel_buffers.tcl)
 export CFP_CHANNEL_BUFFERS ?= 1
 
 # Timing-driven placement stopped in its virtual repair on the strips
@@ -142,17 +142,14 @@ include $(PROJECT)/flow/cts.mk
 # Global route, its repair and antenna repair run in flow/global_route.tcl
 # (make groute), which hooks pre_global_route.tcl and post_global_route.tcl.
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
-export CFP_GRT_REPAIR_DESIGN ?= 0
-export CFP_GRT_REPAIR_TIMING ?= 0
+export CFP_GRT_REPAIR_DESIGN ?= 1
+export CFP_GRT_REPAIR_TIMING ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 
-# The guides still overflow (runs closure, section 14), so detailed routing
-# stops after rounds 0 and 1 instead of 64 and leaves its violations to the
-# sign-off count. Round 0 routes every net, and each round on its 10^5 to
-# 10^6 markers takes most of an hour. Antennas are repaired on the guides,
-# before it.
-export DETAILED_ROUTE_END_ITERATION ?= 1
-export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
+# Detailed routing runs to its end on the guides of the fallback outline,
+# and antennas are repaired on the guides and again after it.
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 2
 export SKIP_REPORT_METRICS  ?= 0
 
 # The final report's drop analysis names the block's own supplies, at the

@@ -10,3 +10,6 @@ export CFP_CTS_PORT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 # Latency balancing after the tree: rounds, and the least step (ns)
 export CFP_CTS_BALANCE_PASSES    ?= 3
 export CFP_CTS_BALANCE_TOLERANCE ?= 0.1
+
+# Buffer of its own at each SRAM clock pin, after the tree
+export CFP_SRAM_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_8

@@ -80,9 +80,12 @@ proc cfp_insert_delay {load_pins delay group} {
   }
   lappend chain {*}[cfp_delay_chain $delay]
 
-  set box [[[sta::sta_to_db_pin [lindex $load_pins 0]] getInst] getBBox]
+  # At the first load pin: for an SRAM the instance's corner lies up to
+  # 700 um from its clock pin.
+  set box [[sta::sta_to_db_pin [lindex $load_pins 0]] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+  set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+                     [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
   foreach cell $chain {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
       -buffer_name cfp_delay -net_name cfp_delay_net]
@@ -114,12 +117,24 @@ proc cfp_balance {clock tolerance} {
     set target [expr { max($target, [dict get $mean $net]) }]
   }
 
+  # SRAM clock pins are no registers to all_registers. Each is brought up
+  # to the registers' target, and one that arrives later sets none.
+  set port [get_name [get_property [get_clocks $clock] sources]]
+  if { [info exists ::cfp_sram_clock_port] && $port eq $::cfp_sram_clock_port } {
+    set srams [get_cells -quiet -filter "ref_name=~sky130_sram_*" *]
+    foreach pin [get_pins -quiet -of_objects $srams -filter "lib_pin_name=~clk*"] {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict lappend groups $net $pin
+      dict set mean $net [get_property $pin arrival_max_rise]
+    }
+  }
+
   # Each node needs the least delay of the groups below it.
   set need   [dict create]
   set parent [dict create]
   set input_pin [dict create]
   dict for {net pins} $groups {
-    set demand [expr { $target - [dict get $mean $net] }]
+    set demand [expr { max(0.0, $target - [dict get $mean $net]) }]
     dict set need $net $demand
     set child $net
     set driver [cfp_driver [lindex $pins 0]]
@@ -208,12 +223,119 @@ proc cfp_after_tree {} {
   estimate_parasitics -placement
 }
 
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+# The tree builder puts the 16 SRAM clock pins on a macro tree of their
+# own and balances it against the registers with chains of delay buffers,
+# which ended on one buffer for several SRAMs up to a column apart (13.6 ns
+# of slew at a clk1 pin, run strips-5). The pins are taken off the clock
+# before the tree is built, and each then gets a buffer of its own at the
+# pin, fed from the input net of the nearest ungated tree buffer below the
+# root. The balancing below then delays it to the registers' arrival.
+proc cfp_detach_sram_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sky130_sram_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach name {clk0 clk1} {
+      set iterm [$inst findITerm $name]
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      lappend detached $iterm [$net getName]
+      $iterm disconnect
+    }
+  }
+  utl::info FLW 940 "cts.tcl: [expr { [llength $detached] / 2 }] SRAM clock pins taken off the clock"
+  return $detached
+}
+
+proc cfp_ungated {inst port_net} {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { [string match *lclkp* [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+    if { [$net getName] eq $port_net } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [$inst findITerm A] eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc cfp_attach_sram_clocks {detached cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Tree buffers below the root, leaves included
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^clkbuf_(leaf_|[1-9])} [$inst getName]] } {
+      lappend leaves $inst
+    }
+  }
+
+  set count 0
+  foreach {iterm port_net} $detached {
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      if { ![cfp_ungated $leaf $port_net] } {
+        continue
+      }
+      set leaf_box [$leaf getBBox]
+      set distance [expr { abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x)
+                           + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 941 "cts.tcl: no ungated tree buffer of $port_net for [[$iterm getInst] getName]"
+    }
+    $iterm connect [[$best findITerm A] getNet]
+    set ::cfp_sram_clock_port $port_net
+
+    set inst_name [[$iterm getInst] getName]
+    # The database keeps the netlist's escaped brackets in the name.
+    set pin [get_pins $inst_name/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name cfp_sram_clock -net_name cfp_sram_clock_net
+    incr count
+    utl::info FLW 942 [format "cts.tcl: %s/%s from the net of %s, %.0f um away" \
+      $inst_name [[$iterm getMTerm] getName] [$best getName] [expr { $best_distance / double($dbu) }]]
+  }
+  return $count
+}
+
 # ORFS calls clock_tree_synthesis right after this hook and legalises
 # next, so the steps that need the built tree run in a wrapper around it.
 if { [info commands cfp_tree_builder] eq "" } {
   rename clock_tree_synthesis cfp_tree_builder
   proc clock_tree_synthesis { args } {
+    set detached [cfp_detach_sram_clocks]
     cfp_tree_builder {*}$args
+    cfp_attach_sram_clocks $detached $::env(CFP_SRAM_CLOCK_BUFFER)
+    repair_clock_nets
     cfp_after_tree
   }
 }

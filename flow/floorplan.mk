@@ -1,8 +1,10 @@
 # ===========================================================================
 # floorplan.mk: floorplan choices shared by the flow and its checks
 # ===========================================================================
-# Standard cells at synthesis over the core less macros, percent
-export CFP_UTILIZATION  = 45
+# Standard cells at synthesis over the core less macros, percent. The
+# specification's 45% did not route with any of three arrangements, so the
+# block is closed on the fallback outline of plan section 8 (runs fallback).
+export CFP_UTILIZATION  = 25
 
 # The placed database also holds taps (1.4 points) and the buffers and
 # upsized cells of timing-driven placement and repair (7 points on the
@@ -17,7 +19,7 @@ export CFP_ASPECT ?= 1.45
 # Macro arrangement: grid (three by three, R0), spine (R90 columns around
 # a central spine) or strips (R90 columns with a placement strip on both
 # long sides of each, the floorplan document's distributed arrangement)
-export FLOORPLAN_STYLE ?= strips
+export FLOORPLAN_STYLE ?= spine
 
 # Strips: usable width of S0 to S4, west to east (um, scaled to the width
 # that the columns and their halos leave). They follow the area budget of
@@ -32,10 +34,14 @@ export CFP_STRIP_WIDTHS ?= 94 93 34 76 103
 # The west pair shares one write bus between its facing macros, while the
 # east pair carries the prefetch and the write-back FIFO's buses side by
 # side (about 80 upright nets where they enter), so its channel is wider.
-export CFP_EDGE_CHANNEL      ?= 18
-export CFP_EDGE_CHANNEL_EAST ?= 24
-export CFP_PAIR_CHANNEL      ?= 18
-export CFP_PAIR_CHANNEL_EAST ?= 32
+# At the fallback outline the edge and pair channels are doubled (36 and
+# 48 um), because the upright nets beside the macros' pin sides overflowed
+# the narrow ones once the row channels were wide enough (runs closure,
+# section 18, util-30w).
+export CFP_EDGE_CHANNEL      ?= 36
+export CFP_EDGE_CHANNEL_EAST ?= 48
+export CFP_PAIR_CHANNEL      ?= 36
+export CFP_PAIR_CHANNEL_EAST ?= 48
 
 # Shares of the height that the macro rows leave, for the south, middle and
 # north channels. The south channel carries the AHB-Lite nets from the west
@@ -81,11 +87,11 @@ CFP_PIN_GAP_strips  = 1
 export CFP_PIN_PITCH = $(CFP_PIN_PITCH_$(FLOORPLAN_STYLE))
 export CFP_PIN_GAP   = $(CFP_PIN_GAP_$(FLOORPLAN_STYLE))
 
-# met5 straps (um): a turned SRAM's ring bars run east to west, parallel
-# to the straps, so the spine puts a VGND and a VPWR strap exactly on its
-# lower pair of bars (3.4 um apart) with a 6.8 um pitch.
+# met5 straps (um): pairs 3.4 um apart, centre to centre, so that a turned
+# SRAM's lower pair of ring bars, which run east to west, lies exactly
+# under one pair when its row is on the 27.2 um lattice.
 CFP_MET5_PITCH_grid  = 27.2
-CFP_MET5_PITCH_spine = 6.8
+CFP_MET5_PITCH_spine = 27.2
 CFP_MET5_PITCH_strips = 27.2
 export CFP_MET5_PITCH  = $(CFP_MET5_PITCH_$(FLOORPLAN_STYLE))
 export CFP_MET5_OFFSET = 13.6

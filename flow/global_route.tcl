@@ -16,11 +16,9 @@ global_route -allow_congestion -congestion_iterations 30 -verbose \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# Repair with global-route parasitics
-# Both repairs are off by default (CFP_GRT_REPAIR_DESIGN and _TIMING).
-# On the overflowed guides slew and capacitance repair made no progress
-# past its first 1,000 of 56,415 nets in 10 minutes, and timing repair has
-# no bound there.
+# Repair with global-route parasitics (CFP_GRT_REPAIR_DESIGN and _TIMING)
+# The routes around the macros are longer than the placement's estimate,
+# so the wires are sized again here.
 if { $::env(CFP_GRT_REPAIR_DESIGN) } {
   global_route -start_incremental
   repair_design_helper

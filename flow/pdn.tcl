@@ -24,11 +24,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins met5
 
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 
-# met4: on the strips, at most two pairs in each strip (one in a strip
-# under 60 um), at the thirds of its width, because every strap and its
-# via stacks take vertical tracks from the strip's own routing. Elsewhere
-# the platform's 27.14 um pitch.
-if { $::env(FLOORPLAN_STYLE) eq "strips" } {
+# met4: at most two pairs in each gap between the macro columns (one in a
+# gap under 60 um), at the thirds of its width, because every strap and
+# its via stacks take vertical tracks from the gap's own routing. On the
+# grid the platform's 27.14 um pitch.
+if { $::env(FLOORPLAN_STYLE) in {strips spine} } {
   source $::env(CFP_FLOW_DIR)/strips.tcl
   set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
   foreach box [strip_boxes] {
@@ -49,7 +49,7 @@ if { $::env(FLOORPLAN_STYLE) eq "strips" } {
 # met5: pairs 1.8 um apart at CFP_MET5_PITCH, which leaves the chip the
 # gaps between pairs. The pitch and offset are shared with macro_place.tcl
 # (see floorplan.mk).
-if { $::env(FLOORPLAN_STYLE) eq "strips" } {
+if { $::env(FLOORPLAN_STYLE) in {strips spine} } {
   add_pdn_stripe -grid core -layer met5 -width 1.6 -spacing 1.8 -pitch $::env(CFP_MET5_PITCH) \
     -offset $::env(CFP_MET5_OFFSET) -starts_with GROUND
 } else {

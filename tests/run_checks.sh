@@ -152,27 +152,46 @@ python3 scripts/check_pins.py "$scratch/pins_nosize.lef" > "$scratch/pins_nosize
 [ $? -eq 1 ]
 result $? "check_pins.py rejects an abstract without a size"
 
-# Strips of the floorplan check
+# Floorplan check on the placed database
+style=$(sed -n 's/^export FLOORPLAN_STYLE ?= *//p' flow/floorplan.mk)
+target=$(sed -n 's/^export CFP_UTILIZATION *= *//p' flow/floorplan.mk)
+case $style in
+  strips) orientations="*u_high*=MXR90 *u_low*=R90 *u_prefetch*=MXR90 *u_writeback*=MXR90" ;;
+  *)      orientations="*slot??0??.*=MXR90 *slot??1??.*=R90 *u_prefetch*=R90 *u_writeback*=MXR90" ;;
+esac
 floorplan_env() {
-  env PLACED_ODB="$1" TARGET_UTILIZATION=45 UTILIZATION_TOLERANCE=12 MACRO_PLACE_HALO="4 4" \
-    CFP_MACRO_HALO="4 4" FLOORPLAN_STYLE=strips MAX_ROUTING_LAYER=met4 \
-    MACRO_ORIENTATION="*u_high*=MXR90 *u_low*=R90 *u_prefetch*=MXR90 *u_writeback*=MXR90" \
+  env PLACED_ODB="$1" TARGET_UTILIZATION="$target" UTILIZATION_TOLERANCE=12 MACRO_PLACE_HALO="4 4" \
+    CFP_MACRO_HALO="4 4" FLOORPLAN_STYLE="$style" MAX_ROUTING_LAYER=met4 \
+    MACRO_ORIENTATION="$orientations" \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 }
 floorplan_env "$placed" > "$scratch/floorplan.log" 2>&1
 status=$?
-[ $status -eq 0 ] && grep -q "^strips: .* 0 outside their strip" "$scratch/floorplan.log"
-result $? "check_floorplan.tcl accepts the strips of $placed"
+[ $status -eq 0 ] && grep -q "meets the floorplan targets" "$scratch/floorplan.log"
+result $? "check_floorplan.tcl accepts the $style floorplan of $placed"
 
+if [ "$style" = strips ]; then
+  printf '%s\n' "read_db $placed" \
+    'foreach inst [[ord::get_db_block] getInsts] {' \
+    '  if { [string match u_regs.* [$inst getName]] } { $inst setLocation 2000000 700000 ; break }' \
+    '}' "write_db $scratch/moved.odb" > "$scratch/move_flop.tcl"
+  openroad -no_init -no_splash -exit "$scratch/move_flop.tcl" > "$scratch/move_flop.log" 2>&1
+  floorplan_env "$scratch/moved.odb" > "$scratch/floorplan_moved.log" 2>&1
+  status=$?
+  [ $status -eq 1 ] && grep -q "cells lie outside their strip (first: u_regs" "$scratch/floorplan_moved.log"
+  result $? "check_floorplan.tcl rejects a register flop moved out of S0"
+fi
+
+# A prefetch SRAM turned the other way round
 printf '%s\n' "read_db $placed" \
   'foreach inst [[ord::get_db_block] getInsts] {' \
-  '  if { [string match u_regs.* [$inst getName]] } { $inst setLocation 2000000 700000 ; break }' \
-  '}' "write_db $scratch/moved.odb" > "$scratch/move_flop.tcl"
-openroad -no_init -no_splash -exit "$scratch/move_flop.tcl" > "$scratch/move_flop.log" 2>&1
-floorplan_env "$scratch/moved.odb" > "$scratch/floorplan_moved.log" 2>&1
+  '  if { [string match u_prefetch.u_ram_high* [$inst getName]] } { $inst setOrient R270 ; break }' \
+  '}' "write_db $scratch/turned.odb" > "$scratch/turn_macro.tcl"
+openroad -no_init -no_splash -exit "$scratch/turn_macro.tcl" > "$scratch/turn_macro.log" 2>&1
+floorplan_env "$scratch/turned.odb" > "$scratch/floorplan_turned.log" 2>&1
 status=$?
-[ $status -eq 1 ] && grep -q "cells lie outside their strip (first: u_regs" "$scratch/floorplan_moved.log"
-result $? "check_floorplan.tcl rejects a register flop moved out of S0"
+[ $status -eq 1 ] && grep -q "macro u_prefetch.u_ram_high.u_macro is oriented R270" "$scratch/floorplan_turned.log"
+result $? "check_floorplan.tcl rejects a prefetch SRAM turned to R270"
 
 # Utilization
 openroad -no_init -no_splash -exit scripts/utilization.tcl > "$scratch/utilization.log" 2>&1

@@ -1,0 +1,103 @@
+# ===========================================================================
+# eco.tcl: timing and electrical repair on the routed block
+# ===========================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(CFP_FLOW_DIR)/pre_global_route.tcl
+
+set block [ord::get_db_block]
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# ---------------------------------------------------------------------------
+# Extracted parasitics, one extraction per corner
+# ---------------------------------------------------------------------------
+foreach {corner rules} {slow max fast min} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $rcx_rules/rules.openrcx.sky130A.$rules.calibre
+  write_spef $::env(RESULTS_DIR)/5_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CFP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(CFP_FLOW_DIR)/timing_report.tcl
+cfp_timing_report 5_eco_before
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Cells that the repair leaves alone are locked through legalisation, so
+# that only new and resized cells move.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+       && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name]
+       && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 960 "eco.tcl: [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ---------------------------------------------------------------------------
+# Detailed routing, antennas and fill
+# ---------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -or_seed $::env(OR_SEED)]
+detailed_route {*}$route_args
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
