@@ -9,69 +9,68 @@ Huelva-CFP color-flow post-processor: floorplan
 1  Overview
 ===========
 
-``cfp_top`` is a rectangular block of 2118.30 x 1468.80 um on sky130hd.
+``cfp_top`` is a rectangular block of 2323.46 x 1610.24 um on sky130hd.
 Its eight SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8) stand turned a quarter
-in four columns of two. The 432 um of width that the columns leave form
-five placement strips, one at each core edge and one between each pair of
-columns, so that both long pin sides of every SRAM face placement area.
-Each unit of the pipeline is placed in one strip. Signals use met1 to
-met4, and the supply grid met4 and met5. The SRAMs block met1 to met4
-over their whole area, so every signal wire lies in the 25% of the core
-that the macros leave free, and every net between two strips crosses a
-column through the row channels above and below its SRAMs.
+in four columns of two, two columns on each side of a central spine that
+holds most of the logic. Narrow channels at the core edges and between the
+two columns of each pair hold the capture and staging flops at the SRAMs'
+outer pin sides. Signals use met1 to met4, and the supply grid met4 and
+met5. The SRAMs block met1 to met4 over their whole area, so every signal
+wire lies in the part of the core that the macros leave free, and every
+net between the spine and an outer channel runs through the row channels
+above and below the SRAMs.
+
+The specification's outline (45% utilization, 3,111,359 um2 of die) did
+not route with any of three arrangements (section 9). The block is
+therefore built on the fallback outline of plan section 8: the smallest of
+those tried, at the same aspect ratio, whose global route after the clock
+tree is nearly free of overflow, at 25% utilization. The outline goal
+stays in the locked limits and is listed as missed in signoff/pending.
 
 The flow is OpenROAD-flow-scripts (settings in the flow folder, floorplan
-choices in its floorplan.mk). Macro positions, strips, channels,
-blockages, pins and the supply grid follow from the outline and the strip
-widths by script, and every SRAM and unit is found by its instance path.
-Two earlier arrangements, a three-by-three grid and a central spine, did
-not route at this outline (section 9).
+choices in its floorplan.mk). Macro positions, channels, blockages, pins
+and the supply grid follow from the outline and the channel widths by
+script, and every SRAM is found by its instance path. The distributed
+arrangement of five placement strips stays selectable (FLOORPLAN_STYLE =
+strips) and is described in appendix A.
 
 2  Outline
 ==========
 
-The core is sized so that the standard cells at synthesis take 45% of the
-core less the macros. The flip-flops are mapped to their scan twins at
-synthesis, so this area holds the scan flops that the chains need (runs
-closure, section 5). Its width to height (CFP_ASPECT) is 1.45. The macros
-fill 1366.20 um of the height whatever the cell count, so the ratio sets
-the three row channels across the columns, which carry every net that
-crosses a column: at 1.50 they would have 56.5 um together, at 1.45 they
-have 80.8 um, which section 4 shares out. Height and width are
-then rounded down to the row (2.72 um) and site (0.46 um) pitch, and the
-die adds a margin of 10.12 um (22 sites) in x and 10.88 um (4 rows) in y
-for the pins. The table below gives the derivation for the current RTL.
+The core is sized so that the standard cells at synthesis take a set
+share (CFP_UTILIZATION) of the core less the macros, at a width to height
+(CFP_ASPECT) of 1.45. The flip-flops are mapped to their scan twins at
+synthesis, so this area holds the scan flops that the chains need. Height
+and width are rounded down to the row (2.72 um) and site (0.46 um) pitch,
+and the die adds a margin of 10.12 um (22 sites) in x and 10.88 um (4
+rows) in y for the pins. The table gives the derivation at the
+specification's 45%, fixed at RTL freeze, and at the fallback's 25%, from
+the synthesis of the current RTL (commit 4aef123).
 
 .. table:: Outline derivation
 
-   ==========================================  ======================  ==============
-   Quantity                                    Value                   Source
-   ==========================================  ======================  ==============
-   standard-cell area at synthesis             342,835 um2             Yosys stat
-   standard cells at synthesis                 49,796
-   scan flip-flops among them                  4,534                   flow/synth.tcl
-   SRAM area, 8 x 683.10 x 416.54 um           2,276,308 um2           SRAM LEF
-   core area, cells / 0.45 + SRAMs             3,038,163 um2
-   core height, 532 rows                       1447.04 um
-   core width, 4561 sites                      2098.06 um
-   core area as drawn                          3,035,977 um2
-   core origin                                 (10.12, 10.88) um
-   die                                         2118.30 x 1468.80 um
-   cells over core less SRAMs                  45.13%
-   cells and SRAMs over core                   86.27%
-   ==========================================  ======================  ==============
+   ==========================================  ===================  ===================
+   Quantity                                    Specification, 45%   Fallback, 25%
+   ==========================================  ===================  ===================
+   standard-cell area at synthesis             344,947 um2          344,947 um2
+   standard cells at synthesis                 50,283               50,283
+   SRAM area, 8 x 683.10 x 416.54 um           2,276,308 um2        2,276,308 um2
+   core height                                 1447.04 um           1588.48 um
+   core width                                  2098.06 um           2303.22 um
+   core origin                                 (10.12, 10.88) um    (10.12, 10.88) um
+   die                                         2118.30 x 1468.80    2323.46 x 1610.24
+   die area                                    3,111,359 um2        3,741,291 um2
+   cells over core less SRAMs                  45.41%               24.95%
+   cells and SRAMs over core                   86.34%               71.65%
+   ==========================================  ===================  ===================
 
-The outline was recomputed after every synthesis (flow/outline.py) until
-the RTL was frozen at commit 10b2710. Since then the committed
-flow/outline.mk fixes it, and flow/outline.py only reports the figures of
-each synthesis. The rounding down puts the figure 0.13 points above 45%.
-The configuration bus and the column address registers of section 5.5
-added 2,112 um2, which puts the figure at 45.41% on run strips-5, within
-the 0.5 points that the utilization check (scripts/utilization.tcl)
-allows.
-
-The outline is a goal of the locked limits (``die_area_um2`` at most
-3,111,400 um2). It is not changed by the floorplan work of sections 3 to 7.
+The 45% outline was fixed at RTL freeze (commit 10b2710) from the frozen
+RTL's 342,835 um2, and the configuration bus of appendix A.2.5 later put
+its figure at 45.41%. The fallback outline is written by flow/outline.py
+(CFP_UTILIZATION = 25) into the committed flow/outline.mk, which the flow
+reads in place of the synthesis figures. Probes at 30% and 25% decided
+it (section 9): at 30% the row channels across the line-buffer pair
+overflow, at 25% they carry the crossing buses.
 
 3  Macro arrangement
 ====================
@@ -80,45 +79,310 @@ Each SRAM has its write port on one long side (din, wmask and two address
 bits on met4, within 300 um of one end), its read port on the other (dout1
 and clk1 on met4), and the rest of the address and the controls of both
 ports on its short sides (met3: ten for the write port, six for the read
-port). Five of the read port's address bits (addr1[2:6]) lie on the read
-port's short side, 68 to 97 um from the write side, and two (addr1[7:8])
-on the write side, while addr1[0:1], csb1 and clk1 stay on or next to the
-read side.
-Turned a quarter, the long sides face east and west and the short sides
-north and south. R90 turns the write side east, MXR90 west, and both keep
-the write port's short-side pins at the macro's south end.
+port). Turned a quarter, the long sides face east and west and the short
+sides north and south. R90 turns the write side east, MXR90 west, and both
+keep the write port's short-side pins at the macro's south end.
 
 Columns are numbered 0 to 3 from the west and rows 0 (south) and 1
-(north). The table gives the contents of each column. Each line-buffer
-column holds the same half of both slots, so its write side takes one half
-of the write bus, and both line-buffer columns turn their read sides to
-strip S1. The prefetch FIFO's write side faces S2, where the frame-read
-stream enters, and its read side S3. The write-back FIFO's write side
-faces S3, where persistence writes it, and its read side S4, where the
-frame-write stream leaves.
+(north). The inner columns read into the spine. The line buffer takes
+the west pair, whose write sides face each other across the pair channel,
+so that the shared write bus crosses it straight. The prefetch FIFO reads
+into the spine beside persistence, and the write-back FIFO, written from
+the spine, reads into the east edge channel, where the frame-write stream
+is staged. The table gives each column.
 
 .. table:: SRAM columns
 
-   ======  =====================================  ===========  ==========  =========
-   Column  SRAMs (row 0, row 1)                   Orientation  Write side  Read side
-   ======  =====================================  ===========  ==========  =========
-   0       line buffer slot 0 and 1, high halves  MXR90        S0 (west)   S1
-   1       line buffer slot 0 and 1, low halves   R90          S2 (east)   S1
-   2       prefetch FIFO, high and low            MXR90        S2 (west)   S3
-   3       write-back FIFO, high and low          MXR90        S3 (west)   S4
-   ======  =====================================  ===========  ==========  =========
+   ======  ==================================  ===========  =================  =================
+   Column  SRAMs (row 0, row 1)                Orientation  Write side         Read side
+   ======  ==================================  ===========  =================  =================
+   0       line buffer slot 1, high and low    R90          west pair channel  west edge channel
+   1       line buffer slot 0, high and low    MXR90        west pair channel  spine
+   2       prefetch FIFO, high and low         R90          east pair channel  spine
+   3       write-back FIFO, high and low       MXR90        east pair channel  east edge channel
+   ======  ==================================  ===========  =================  =================
 
 flow/macro_place.tcl finds each SRAM by its instance path, places the
-columns from the strip widths of section 4 and fixes them. The x positions
-lie on the site grid (0.46 um). The rows are set so that each SRAM's lower
-supply bars lie on a met5 strap pair (section 7).
+columns from the channel widths of section 4 and fixes them. The x
+positions lie on the site grid (0.46 um). The rows are set so that each
+SRAM's lower supply bars lie on a met5 strap pair (section 7), which puts
+them at y = 131.05 and 892.65 um.
 
-4  Strips and channels
-======================
+4  Spine and channels
+=====================
+
+The four columns and their 4 um halos take 1698.16 um of the core width.
+The side channels are set in floorplan.mk, and the spine takes the rest.
+The table gives the gaps between the columns, halos included, as the flow
+places them.
+
+.. table:: Gaps between the columns
+
+   ==================  ===========  ===========  ==========  ======================================
+   Gap                 From x (um)  To x (um)    Width (um)  Holds
+   ==================  ===========  ===========  ==========  ======================================
+   west edge channel   10.12        46.00        35.88       read capture of column 0, west pins
+   west pair channel   462.54       498.64       36.10       line-buffer write staging
+   spine               915.18       1384.14      468.96      every unit's logic, south pins
+   east pair channel   1800.68      1848.74      48.06       write-back write staging
+   east edge channel   2265.28      2313.34      48.06       write-back read capture, fwr staging
+   ==================  ===========  ===========  ==========  ======================================
+
+The side channels are twice their width at the 45% outline (18 and 24 um
+at the edges, 18 and 32 um between the pairs), because the upright nets
+beside the macros' pin sides overflowed the narrow ones once the row
+channels were wide enough (runs closure, section 18). The height that the
+two macro rows leave (222.28 um) is shared 10 : 6 : 3 between the south,
+middle and north row channels (CFP_ROW_CHANNELS), and the row snap of
+section 7 then gives 120.17, 78.50 and 23.61 um. The south channel also
+carries the AHB-Lite nets from the west pins and the frame buses between
+the south pins and the east columns.
+
+Soft blockages keep global placement out of the row channels across each
+column pair and out of the pair channels, which are left to the crossing
+buses. After the first placement each net whose driver and loads lie in
+different gaps gets a buffer (buf_4) in a row channel of every column that
+it crosses, fixed while the block is placed a second time
+(flow/channel_buffers.tcl). The channel is the one nearest the net's pins
+with room left, the room being about the horizontal tracks of the channel
+after the flow's reductions less a fifth. Without these buffers the
+router ran such nets straight over the write-back FIFO, at capacity 0,
+because repair had buffered them along the straight line between their
+ends (probe su25w, section 9).
+
+Rows stop 4 um short of every macro. flow/tapcell.tcl puts a well tap at
+the outer end of each short row, and every cell is within 15 um of a tap.
+
+Global routing uses met1 to met4 with the resource reductions below. The
+router already takes the macros, the met1 rails and the met4 straps off
+the tracks, so the reductions stand only for the pin access of the cells.
+They are set before global routing only, because the placer would
+otherwise read them and inflate cells.
+
+.. table:: Global-route resource reductions
+
+   =======  ===========  ==========================================
+   Layer    Reduction    Reason
+   =======  ===========  ==========================================
+   met1     0.20         mcon pads of the cell pins
+   met2     0.20         via landings of the cell pins
+   met3     0.10         via stacks to the met4 straps
+   met4     0.10         the same
+   =======  ===========  ==========================================
+
+5  Budgets
+==========
+
+The crossing budget is the one that decided the outline. Each column's row
+channels give about 3.7 horizontal tracks per micron on met1 and met3
+after the reductions. The table gives the channel buffers that the probe
+sb25w placed in each column against the room that flow/channel_buffers.tcl
+allows (four fifths of those tracks), at that probe's channel heights of
+117.0, 70.2 and 35.1 um.
+
+.. table:: Channel buffers against channel room, probe sb25w
+
+   ======  ===============  ===============  ===============
+   Column  South            Middle           North
+           (buffers/room)   (buffers/room)   (buffers/room)
+   ======  ===============  ===============  ===============
+   0       46 / 344         145 / 206        19 / 103
+   1       47 / 344         183 / 206        19 / 103
+   2       110 / 344        171 / 206        1 / 103
+   3       84 / 344         96 / 206         4 / 103
+   ======  ===============  ===============  ===============
+
+The middle channel is the fullest, and the last 94 units of sb25w's
+overflow lie there. The committed row snap gives it 78.50 um (about 230 of
+room). The placed cells, about 410,000 um2 after the tree, fill the
+1,382,311 um2 that the macros leave to about 30% on average. The RTL is that of the strips (appendix A.2.5), so the latency
+table of the plan still sums to exactly 21 cycles, and every crossing
+still leaves a unit's output register and ends at the next unit's first
+stage.
+
+6  Pins
+=======
+
+The stream ports lie on the south edge on met2, every second met2 track
+(0.92 um), with one empty slot between interfaces, centred under the spine.
+Every bus runs LSB first from the west, and each interface keeps the order
+of the table. The AHB-Lite, clock, reset and test ports lie on the west
+edge on met3, every third met3 track (2.04 um) from y = 20.74 um.
+floorplan/pins.tcl places them and finds every port by name.
+
+.. table:: South edge, west to east (met2, pin centres)
+
+   =========================================================  =========  =========
+   Interface, in order                                        x from     x to
+                                                              (um)       (um)
+   =========================================================  =========  =========
+   s_corr_tdata[0:63], tvalid, tready, tlast, tuser            1042.59    1104.23
+   s_bmode_tdata[0:15], tvalid, tready, tlast, tuser           1106.07    1123.55
+   s_frd_tdata[0:63], tvalid, tready                           1125.39    1185.19
+   m_fwr_tdata[0:63], tvalid, tready                           1187.03    1246.83
+   m_color_tdata[0:31], tvalid, tready, tlast, tuser           1248.67    1280.87
+   =========================================================  =========  =========
+
+.. table:: West edge, south to north (met3, pin centres)
+
+   ================================================  =========  =========
+   Ports, in order                                   y from     y to
+                                                     (um)       (um)
+   ================================================  =========  =========
+   clk, rst_n, scan_en, test_mode                    20.74      26.86
+   scan_in[0:5], scan_out[0:5]                       28.90      51.34
+   hclk, hresetn, hsel                               53.38      57.46
+   haddr[0:11], htrans[0:1], hwrite, hsize[0:2]      59.50      94.18
+   hready, hwdata[0:31]                              96.22      161.50
+   hrdata[0:31], hreadyout, hresp                    163.54     230.86
+   ================================================  =========  =========
+
+The routed abstract must keep these positions exactly.
+
+7  Power grid
+=============
+
+The grid has VPWR and VGND only. Standard-cell rails run on met1 along the
+rows, straps on met4 north to south and on met5 east to west, and the met5
+straps are the block's supply pins. The SRAMs' vccd1 and vssd1 join VPWR
+and VGND by global connection.
+
+.. table:: Supply grid
+
+   =======  =============  ===========  ===========================  ==============================
+   Layer    Direction      Width (um)   Pitch                        Position
+   =======  =============  ===========  ===========================  ==============================
+   met1     east-west      0.48         row                          rails
+   met4     north-south    1.6          two pairs a gap              thirds of each gap (one pair
+                                                                     in a gap under 60 um)
+   met5     east-west      1.6          pairs at 27.2 um             VGND at 13.6 um, VPWR 3.4 um up
+   =======  =============  ===========  ===========================  ==============================
+
+A met4 pair and its via stacks take about 5 um of a gap's vertical
+tracks, so each gap has at most two pairs, placed by flow/pdn.tcl from
+the gap boxes. The met5 pairs take 5.0 um of every 27.2 um, which leaves
+the chip 22.2 um gaps, six met5 wires of 1.6 um at 1.6 um spacing each,
+or about 80% of met5 over the whole block.
+
+Each SRAM has a supply ring whose met4 bars lie along the short sides of
+the unturned macro. Turned, those bars run east to west, parallel to the
+met5 straps, so they can only be reached by a strap lying on them. The row
+snap of flow/macro_place.tcl puts a VGND strap on each SRAM's lower vssd1
+bar (2.23 um above its lower edge) and a VPWR strap on its lower vccd1 bar
+(5.63 um), and the macro grid joins them with met4 to met5 vias along the
+whole bar. The upper bars (675.24 um up, in the other order) cannot lie on
+the same lattice and are fed through the ring, which the power-grid
+generator reports as eight bars without a via (PDN-0110).
+
+The drop is judged at the slow corner with 9 mW for each SRAM. Each met4
+strap is fed from the met5 pairs that cross it every 27.2 um, and each
+met5 pair from the block's edges, where the chip's grid meets it. With
+about 170 mW at 1.6 V (about 106 mA) spread along 58 met5 pairs of
+2303 um, the drop at a pair's midpoint is about 9 mV of the 32 mV (2%)
+allowed. The sign-off's IR check confirms the drop on the routed block.
+
+8  Clock tree
+=============
+
+The tree builder puts clock gates and SRAM clock pins on a tree of their
+own and balances it against the registers with chains of delay buffers.
+On run strips-5 this ended on one buffer for several SRAMs a column
+apart, with 13.6 ns of slew at a clk1 pin. flow/cts.tcl therefore takes
+the 16 SRAM clock pins off the clock before the tree is built, and then
+drives each from a clkbuf_8 of its own at the pin, fed from the input net
+of the nearest ungated tree buffer below the root. Long feeds are
+buffered by the tree repair, and the balancing of the registers' groups
+then brings each SRAM pin up to the registers' mean arrival.
+
+9  Arrangements compared
+========================
+
+The first arrangement was a three-by-three grid of unturned macros with the
+south centre slot left for the datapath. At this outline its channels were
+19.09 um between columns and 41.88 um between rows, and the slot (0.285 mm2)
+was smaller than the datapath, which then spread over every channel. The
+turned arrangement was refined in four steps, and then its resources,
+outline and channels. The table gives the global route of each (met1 to
+met4, 30 congestion iterations, resources reduced by 0.45, 0.35, 0.10 and
+0.10 up to spine-5 and as in section 4 from spine-6), from the run records
+in the runs folder. Up to strips-u30b the runs are at the 45% outline
+unless an outline is named.
+
+.. table:: Global route by arrangement
+
+   ===========================================  ==========  ===========  =============
+   Run                                          Overflow    Wirelength   SRAM read
+                                                            (m)          slack (ns)
+   ===========================================  ==========  ===========  =============
+   grid-1, three by three                       378,410     7.18         -1.29
+   spine-1, 80 um pair channels                 95,606      4.57         0.56
+   spine-2, even spreading                      87,777      4.37         0.34
+   spine-3, outer columns reversed              109,715     4.66         0.94
+   spine-4, spine-3 without edge blockages      98,295      4.58         1.45
+   spine-5, packed spine                        65,612      3.80         2.01
+   spine-5 on the RTL of 08:05                  74,162      3.82         1.82
+   spine-6, resources and edge blockages        31,162      3.29         -5.05
+   spine-7, spine-6 at 1.45                     35,906      3.63         0.05
+   spine-8, new RTL at 1.45                     49,649      3.61         -2.88
+   spine-11, new RTL at 1.40                    48,253      3.75         0.12
+   spine-13, spine-11 at 1.45                   45,165      3.46         -2.22
+   spine-15, spine-11, 14 um edge, 18 um pair   23,571      2.94         -1.19
+   spine-21, scan flops, velocity unit, 1.45    25,873      3.69         0.49
+   spine-27, after the tree                     61,757      not read     not read
+   strips-1, frozen RTL, at placement           78,020      4.84         1.38
+   strips-4, after the tree                     97,288      5.36         1.71
+   strips-u35b, 35% outline, after the tree     56,022      5.51         not read
+   strips-u30b, 30% outline, after the tree     34,595      5.70         not read
+   ===========================================  ==========  ===========  =============
+
+None of the three arrangements routes at the 45% outline. The spine's
+overflow lies on tiles over the macros, taken by nets between the spine
+and the channels around the columns (runs/spine.rst, runs/closure.rst).
+The strips remove that crossing problem but are limited by their own
+upright routing, because each strip is about 100 um wide and 1,450 um
+tall and routes most of its nets on met2 and met4 (runs/strips.rst). The
+spine gave the lower figure at every outline tried, so the fallback of
+plan section 8 was sought with it, by probes after the tree at larger
+outlines with the doubled side channels of section 4 (runs/fallback.rst).
+
+.. table:: Fallback probes after the tree, spine with 36 and 48 um side channels
+
+   ===========================================  ==========  ===========  =============
+   Run                                          Overflow    Wirelength   SRAM read
+                                                            (m)          slack (ns)
+   ===========================================  ==========  ===========  =============
+   su25w, 25%, no channel buffers               1,521       3.97         1.38
+   su20w, 20%, no channel buffers               2,398       3.93         0.00
+   sb30w, 30%, channel buffers                  6,706       4.10         -5.50
+   sb25w, 25%, channel buffers                  94          3.75         -4.76
+   ===========================================  ==========  ===========  =============
+
+Without channel buffers the overflow at 25% and 20% lay over the
+write-back FIFO's north SRAM, on about 54 nets that repair had buffered
+along the straight line between the east edge channel and the east pair
+channel. With channel buffers the 25% probe keeps 94 units in the middle
+row channel, and at 30% the row channels across the line-buffer pair
+overflow (6,631 units over its macros). The block is therefore built at
+25%. The probes' setup slack after global route (down to -12.5 ns) comes
+from a few gates that drive the detoured wires unbuffered, which the
+repair on the guides sizes again. The outline goal stays in the limits,
+and the miss is listed with these figures in signoff/pending.
+
+A  Appendix: distributed arrangement (strips)
+=============================================
+
+The third arrangement at the 45% outline spread the logic over five
+placement strips, one on each side of every column, with a placement
+region per unit. Its floorplan, budgets and placed figures follow, as
+committed up to commit 6f658b6. It is built with FLOORPLAN_STYLE = strips
+and CFP_UTILIZATION = 45 with the outline of the specification.
+
+A.1  Strips and channels
+------------------------
 
 The columns and their 4 um halos take 1698.16 um of the core width, which
 leaves 399.90 um of usable strip width. CFP_STRIP_WIDTHS (94, 93, 34, 76
-and 103) shares it in the ratios of the area budget of section 5, and the
+and 103) shares it in the ratios of the area budget of section A.2, and the
 columns are snapped to the site grid. The table gives the strips of the
 committed floorplan, halos excluded, as the flow reports them.
 
@@ -141,7 +405,7 @@ reads the same edges.
 
 The height that the two macro rows leave (80.84 um) is shared 3 : 3 : 2
 between the south, middle and north row channels (CFP_ROW_CHANNELS) and
-then moved by the row snap of section 7, which gives 38.57, 24.10 and
+then moved by the row snap of section A.4, which gives 38.57, 24.10 and
 18.17 um. Each strip is a placement
 region (flow/strip_regions.tcl) that holds its units' cells, and the
 strips are open over their whole height. Cells of no unit (the port, tree
@@ -182,8 +446,8 @@ otherwise read them and inflate cells.
    met4     0.10         the same
    =======  ===========  ==========================================
 
-5  Budgets
-==========
+A.2  Budgets
+------------
 
 An arrangement is judged on paper first, by area, crossings, pins and
 latency. The figures below are computed by flow/strips.tcl from the
@@ -191,8 +455,8 @@ netlist of the frozen RTL and the committed floorplan, and the flow
 prints them at the floorplan (strip_budget) and after placement
 (strip_place).
 
-5.1  Units and strips
----------------------
+A.2.1  Units and strips
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Each standard cell belongs to a unit by its instance path. Flip-flops
 keep their path through flat synthesis, and a gate joins the unit of the
@@ -252,8 +516,8 @@ cell whose centre lies in the strip, the buffers of no unit included, on
 the databases of run strips-4. About 3,000 cells (port, channel and
 repair buffers) lie outside the strips.
 
-5.2  Crossings
---------------
+A.2.2  Crossings
+~~~~~~~~~~~~~~~~
 
 A net crosses a column when it has pins in strips on both sides of it.
 The count below takes a cell in its unit's strip and a macro pin or a port
@@ -282,14 +546,14 @@ On the frozen RTL the strips exceed the budget at columns 0 and 1. The
 largest single crossing is the committed configuration, which fans out in
 parallel from u_config in S0 to every unit (42 nets to the thresholds in
 S4 alone, 24 to the lateral filter, 13 to persistence). It moves to a
-narrow bus into a staging copy in each unit (section 5.5). With the bus,
+narrow bus into a staging copy in each unit (section A.2.5). With the bus,
 column 1 still carries 191 nets, over the budget: the lateral filter's
 output and sideband toward persistence (85), the low-half write bus (32)
 and the sideband toward the thresholds make most of it, and none of them
 can be narrowed without a register on the pixel path.
 
-5.3  Pins
----------
+A.2.3  Pins
+~~~~~~~~~~~
 
 The stream pins lie under the strips that serve them, in the required
 order, every second met2 track (0.92 um). The correlation and B-mode
@@ -299,8 +563,8 @@ south channel, and the frame-write and color streams (102 pins, 94 um)
 under S4. The 104 west pins take 210 um of the lower west edge beside S0,
 which holds the register block.
 
-5.4  Latency
-------------
+A.2.4  Latency
+~~~~~~~~~~~~~~
 
 No register is added to the pixel path. Every crossing leaves a unit's
 output register and ends at the next unit's first stage, which gets the
@@ -308,8 +572,8 @@ wire: up to about 1.6 mm, or 1.5 ns at the slow corner with repeaters,
 within the 12.5 ns period less the stage's own logic. The latency table of
 the plan therefore still sums to exactly 21 cycles.
 
-5.5  Configuration and read-address changes
--------------------------------------------
+A.2.5  Configuration and read-address changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two changes of the RTL follow from the crossing budget. The committed
 configuration (122 bits) reaches the units over a bus of 16 data bits and
@@ -323,12 +587,12 @@ whose nine bits lie on its write side or next to it, is driven from that
 side (S0 for the high halves, S2 for the low halves). Neither change adds
 a register to the pixel path.
 
-6  Pins
-=======
+A.3  Pins
+---------
 
 The stream ports lie on the south edge on met2, every second met2 track
 (0.92 um), with one empty slot between interfaces. Each interface is
-centred under its strip (section 5.3), and an interface that would meet
+centred under its strip (section A.2.3), and an interface that would meet
 the one before moves east. Every bus runs LSB first from the west, and
 each interface keeps the order of the table. The AHB-Lite, clock, reset
 and test ports lie on the west edge on met3, every third met3 track
@@ -365,51 +629,8 @@ places the columns, since the pins are placed first.
 
 The routed abstract must keep these positions exactly.
 
-7  Power grid
-=============
-
-The grid has VPWR and VGND only. Standard-cell rails run on met1 along the
-rows, straps on met4 north to south and on met5 east to west, and the met5
-straps are the block's supply pins. The SRAMs' vccd1 and vssd1 join VPWR
-and VGND by global connection.
-
-.. table:: Supply grid
-
-   =======  =============  ===========  ===========================  ==============================
-   Layer    Direction      Width (um)   Pitch                        Position
-   =======  =============  ===========  ===========================  ==============================
-   met1     east-west      0.48         row                          rails
-   met4     north-south    1.6          two pairs a strip            thirds of each strip (one pair
-                                                                     at the centre of S2)
-   met5     east-west      1.6          pairs at 27.2 um             VGND at 13.6 um, VPWR 3.4 um up
-   =======  =============  ===========  ===========================  ==============================
-
-A met4 pair and its via stacks take about 5 um of a strip's vertical
-tracks, so each strip has at most two pairs, placed by flow/pdn.tcl from
-the strip boxes. The met5 pairs take 5.0 um of every 27.2 um, which leaves
-the chip 22.2 um gaps, six met5 wires of 1.6 um at 1.6 um spacing each,
-or about 80% of met5 over the whole block.
-
-Each SRAM has a supply ring whose met4 bars lie along the short sides of
-the unturned macro. Turned, those bars run east to west, parallel to the
-met5 straps, so they can only be reached by a strap lying on them. The row
-snap of flow/macro_place.tcl puts a VGND strap on each SRAM's lower vssd1
-bar (2.23 um above its lower edge) and a VPWR strap on its lower vccd1 bar
-(5.63 um), and the macro grid joins them with met4 to met5 vias along the
-whole bar. The upper bars (675.24 um up, in the other order) cannot lie on
-the same lattice and are fed through the ring. A strap placed per SRAM
-over the upper bars was tried as an instance grid of the power-grid
-generator and gave no shapes (PDN-0232), so it is not used.
-
-The drop is judged at the slow corner with 9 mW for each SRAM. Each met4
-strap is fed from the met5 pairs that cross it every 27.2 um, and each
-met5 pair from the block's edges, where the chip's grid meets it. With
-about 170 mW over 1.2 V at 1.6 V (about 106 mA) spread along 53 met5 pairs
-of 2098 um, the drop at a pair's midpoint is about 9 mV of the 32 mV (2%)
-allowed. The sign-off's IR check confirms the drop on the routed block.
-
-8  Figures after placement
-==========================
+A.4  Figures after placement
+----------------------------
 
 The table gives the placed block of run strips-4 (commit f471ba7, 5
 threads), timed with ideal clocks and placement parasitics at the slow and
@@ -428,54 +649,3 @@ fast corners, and after its tree with propagated clocks.
    SRAM read path slack, slow              1.62 ns            1.71 ns
    global-route overflow                                      97,288
    ======================================  =================  =================
-
-9  Arrangements compared
-========================
-
-The first arrangement was a three-by-three grid of unturned macros with the
-south centre slot left for the datapath. At this outline its channels were
-19.09 um between columns and 41.88 um between rows, and the slot (0.285 mm2)
-was smaller than the datapath, which then spread over every channel. The
-turned arrangement was refined in four steps, and then its resources,
-outline and channels. The table gives the global route of each (met1 to
-met4, 30 congestion iterations, resources reduced by 0.45, 0.35, 0.10 and
-0.10 up to spine-5 and as in section 4 from spine-6), from the run records
-in the runs folder.
-
-.. table:: Global route by arrangement
-
-   ===========================================  ==========  ===========  =============
-   Run                                          Overflow    Wirelength   SRAM read
-                                                            (m)          slack (ns)
-   ===========================================  ==========  ===========  =============
-   grid-1, three by three                       378,410     7.18         -1.29
-   spine-1, 80 um pair channels                 95,606      4.57         0.56
-   spine-2, even spreading                      87,777      4.37         0.34
-   spine-3, outer columns reversed              109,715     4.66         0.94
-   spine-4, spine-3 without edge blockages      98,295      4.58         1.45
-   spine-5, packed spine                        65,612      3.80         2.01
-   spine-5 on the RTL of 08:05                  74,162      3.82         1.82
-   spine-6, resources and edge blockages        31,162      3.29         -5.05
-   spine-7, spine-6 at 1.45                     35,906      3.63         0.05
-   spine-8, new RTL at 1.45                     49,649      3.61         -2.88
-   spine-11, new RTL at 1.40                    48,253      3.75         0.12
-   spine-13, spine-11 at 1.45                   45,165      3.46         -2.22
-   spine-15, spine-11, 14 um edge, 18 um pair   23,571      2.94         -1.19
-   spine-21, scan flops, velocity unit, 1.45    25,873      3.69         0.49
-   spine-27, after the tree                     61,757      not read     not read
-   strips-1, frozen RTL, at placement           78,020      4.84         1.38
-   strips-4, after the tree                     97,288      5.36         1.71
-   strips-u35b, 35% outline, after the tree     56,022      5.51         not read
-   strips-u30b, 30% outline, after the tree     34,595      5.70         not read
-   ===========================================  ==========  ===========  =============
-
-None of the three arrangements routes at the 45% outline. The spine's
-overflow lies on tiles over the macros, taken by nets between the spine
-and the channels around the columns (runs/spine.rst, runs/closure.rst).
-The strips, which are the committed arrangement, remove that crossing
-problem but are limited by their own upright routing, because each strip
-is about 100 um wide and 1,450 um tall and routes most of its nets on
-met2 and met4 (runs/strips.rst). The spine stays selectable
-(FLOORPLAN_STYLE = spine) and gave the lower figure at every outline
-tried. The outline goal stays in the limits, and the miss is listed with
-these figures in signoff/pending.

@@ -50,3 +50,7 @@ strips-u35b,strips,global route after tree (probe),-10.871,,,-0.869,,56022,,4142
 strips-u30b,strips,global route after tree (probe),-12.190,,,-4.417,,34595,,414960,55564,"strips-4 flow at the 30% outline (density 0.539); after the tree -2.327 ns; diagnostic for plan section 8; met2 79% used, still 16,395 over on met2"
 strips-5,strips,"final (GDS, full sign-off)",-9.989,-4902,0.316,-7.468,,101985,126185,426682,59656,"clean make signoff at commit f471ba7, 12 threads, 1 h 41 min to the views; global route 101,985 overflow, 3,775 diodes, two rounds of detailed routing (576,076 markers); sign-off with --record from the next commit: FAIL only on the stale parasitics row, else OPEN, 22 passed; hold is the slow corner's, the fast corner's -3.510; drc is the kit deck's marker count (runs strips, section 8)"
 strips-6,strips,placement (scan check),,,,,,,,,,"strips flow with the scan_out stitch fix, placed at 12 threads from the strips-2 synthesis: shift simulation passes through six chains of 761 to 762 flops and the four-state check 10 of 10 on the stitched placement (runs strips, section 8)"
+su25w,spine,global route after tree (probe),-6.401,-659.374,3.875,-0.204,1.384,1521,,413670,55226,"fallback probe: spine at a 25% outline (core 2303.22 x 1588.48 um) with 36/48 um edge and pair channels, SRAM clock pins on buffers of their own, commit 6f658b6 flow otherwise, 7 threads; after the tree -0.652 ns; overflow over the write-back FIFO's north SRAM at capacity 0 (runs fallback, section 1)"
+su20w,spine,global route after tree (probe),-3.967,-446.325,3.582,-0.404,-0.002,2398,,420196,55748,"as su25w at a 20% outline (core 2409.94 x 1661.92 um); after the tree +0.022 ns; 54 nets between the east edge and east pair channels run over the write-back FIFO (runs fallback, section 1)"
+sb25w,spine,global route after tree (probe),-12.482,-902.164,2.639,-0.801,-4.756,94,,413877,55838,"su25w with channel buffers on the spine (925 buffers), met4 pairs per gap; after the tree -0.956 ns; 94 of overflow left in the middle row channel; slack from gates driving detoured wires unbuffered (runs fallback, section 2)"
+sb30w,spine,global route after tree (probe),-11.915,-1128.255,2.395,-1.064,-5.503,6706,,416398,56083,"sb25w at a 30% outline (core 2228.24 x 1536.80 um, 990 channel buffers); after the tree -2.188 ns; the row channels across the line-buffer pair overflow (runs fallback, section 2)"

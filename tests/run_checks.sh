@@ -185,7 +185,7 @@ fi
 # A prefetch SRAM turned the other way round
 printf '%s\n' "read_db $placed" \
   'foreach inst [[ord::get_db_block] getInsts] {' \
-  '  if { [string match u_prefetch.u_ram_high* [$inst getName]] } { $inst setOrient R270 ; break }' \
+  '  if { [string match u_prefetch.u_ram_high* [$inst getName]] } { $inst setPlacementStatus PLACED ; $inst setOrient R270 ; break }' \
   '}' "write_db $scratch/turned.odb" > "$scratch/turn_macro.tcl"
 openroad -no_init -no_splash -exit "$scratch/turn_macro.tcl" > "$scratch/turn_macro.log" 2>&1
 floorplan_env "$scratch/turned.odb" > "$scratch/floorplan_turned.log" 2>&1

@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. fallback.rst: fallback outline probes and the run built on it
+.. ===========================================================================
+
+==================================================
+Run record: fallback outline
+==================================================
+
+No arrangement routed at the 45% outline (runs strips, sections 5 and 6,
+and runs closure, section 18), and the strips still overflowed at 30%.
+Plan section 8 then closes the block on the smallest outline of the same
+aspect ratio whose assignment routes clean. The spine had the lower
+overflow at every outline, so the fallback was sought with it. Each probe
+below ran the flow from the synthesis of commit f471ba7 (the RTL of
+commit 4aef123) through placement, the clock tree and its repair to a
+global route with congestion allowed, at 7 threads, two side by side,
+with the outline and the side channels given on the make command line.
+The probes of section 1 used the flow of commit 6f658b6 with the SRAM
+clock change of section 3. Those of section 2 used the flow that commit
+2eb7d8d then committed, except that met5 still had the spine's earlier
+6.8 um pitch.
+
+1  Larger outlines (su25w, su20w)
+=================================
+
+The spine was run at 25% and 20% with the side channels of util-30w (36
+and 48 um at the edges and between the pairs), because util-30 had shown
+those channels as the next limit once the row channels are wide enough.
+
+.. table:: Spine at larger outlines, after the tree
+
+   ========================================  ==============  ==============
+   Figure                                    su25w           su20w
+   ========================================  ==============  ==============
+   core (um)                                 2303.22 x       2409.94 x
+                                             1588.48         1661.92
+   spine width (um)                          469.06          575.78
+   row channels (um)                         117.0, 70.2,    155.6, 93.4,
+                                             35.1            46.7
+   setup WNS after the tree, slow (ns)       -0.65           +0.02
+   global-route overflow after the tree      1,521           2,398
+   global-route use of all layers            41.5%           33.2%
+   global-route wirelength (m)               3.97            3.93
+   ========================================  ==============  ==============
+
+.. code-block:: text
+
+   su20w, probe.log
+   met1            436234        173111           39.68%             2 /  0 / 1698
+   met2            372521        158872           42.65%             0 /  3 / 478
+   Total          1325746        440130           33.20%             5 /  6 / 2398
+
+The larger outline did not lower the overflow, and in both probes it lies
+over the write-back FIFO's north SRAM at capacity 0, about 28 units on
+every tile of it. In su20w the report names 54 nets there, and each joins
+a cell in the east edge channel (x about 2380 um) to a cell in the east
+pair channel (x about 1946 um) at the same height, for example _002387_
+from _062459_/Y at (2383, 718) to wire1133/A at (1946, 726). The cells in
+the pair channel are wire buffers of the placement's repair, which
+buffered each long net along the straight line from the edge channel to
+the spine, so that both ends of one segment face each other across the
+macro. The router cannot find a detour of some 250 um to a row channel
+inside its search window and runs the segment straight over the SRAM.
+
+The fix is the one that the strips already have: every net between two
+gaps of the macro columns gets a fixed buffer in a row channel of each
+column that it crosses, and the block is placed a second time around them
+(flow/channel_buffers.tcl, now run on the spine too). The gaps are found
+from the placed macros, so the script serves both arrangements.
+
+2  Channel buffers on the spine (sb25w, sb30w)
+==============================================
+
+.. table:: Spine with channel buffers, after the tree
+
+   ========================================  ==============  ==============
+   Figure                                    sb25w           sb30w
+   ========================================  ==============  ==============
+   outline (utilization)                     25%             30%
+   core (um)                                 2303.22 x       2228.24 x
+                                             1588.48         1536.80
+   channel buffers                           925             990
+   setup WNS after the tree, slow (ns)       -0.96           -2.19
+   setup WNS at global route, slow (ns)      -12.48          -11.92
+   SRAM read slack at global route (ns)      -4.76           -5.50
+   global-route overflow after the tree      94              6,706
+   global-route wirelength (m)               3.75            4.10
+   ========================================  ==============  ==============
+
+.. code-block:: text
+
+   sb25w, probe.log
+   met1            348712        153674           44.07%             0 /  0 /  0
+   met2            347083        153668           44.27%             0 /  1 / 23
+   met3            265072         61431           23.18%             2 /  0 / 66
+   met4            187412         52024           27.76%             0 /  1 /  5
+   Total          1148279        420797           36.65%             2 /  2 / 94
+   channel_buffers: 603 chains, 925 buffers (column 0: 46 south, 145 middle,
+   19 north; column 1: 47 south, 183 middle, 19 north; column 2: 110 south,
+   171 middle, 1 north; column 3: 84 south, 96 middle, 4 north)
+
+The buffers take the overflow at 25% from 1,521 to 94, all of it in the
+middle row channel, the fullest by the channel budget (floorplan, section
+5). At 30% the row channels across the line-buffer pair are 171 um
+together, and 6,631 units lie over its macros, so 30% is not an outline
+that routes. No outline between 30% and 25% was run.
+
+The slack at global route is far below the slack after the tree. The
+worst paths of both probes pass a weak gate that drives a detoured wire of
+0.4 pF with 6 to 7 ns of slew (sb25w: _077465_, a nand2_1 after the slot 1
+SRAM's dout1[23], and _064061_ on the persistence to velocity path). The
+placement's repair sized these nets for their straight-line length. With
+the guides nearly clean, repair on the guides (CFP_GRT_REPAIR_DESIGN and
+CFP_GRT_REPAIR_TIMING) is switched on for the build.
+
+3  SRAM clock pins
+==================
+
+On strips-5 the worst hold path ended at a slot 1 SRAM whose clk1 pin had
+13.6 ns of slew: the tree builder had put the SRAM clock pins and the clock
+gates on a tree of their own, and the balancing chain ended on one clkbuf_8
+for three SRAM pins a column apart, with 1.34 pF on its net. flow/cts.tcl
+now takes the 16 SRAM clock pins off the clock before the tree is built
+and drives each from a clkbuf_8 of its own at the pin, fed from the input
+net of the nearest ungated tree buffer, and the latency balancing brings
+each up to the registers' mean arrival. In every probe above the SRAM
+clock pins have 0.05 to 0.10 ns of slew at the slow corner, for example:
+
+.. code-block:: text
+
+   su20w, probe_cfp.rpt
+   1    0.01    0.05    0.52   11.06 v cfp_sram_clock4092/X (sky130_fd_sc_hd__clkbuf_8)
+                0.07    0.00   11.06 v u_lateral.u_line_buffer.g_slot[1].u_high.u_macro/clk1
+
+The nearest ungated tree buffer lay up to 794 um from an SRAM pin (su20w),
+because the flops beside some read sides are all behind clock gates. Those
+feeds are left to the tree's repair of long clock wires.
+
+4  Build on the fallback outline
+================================
+
+The committed flow (commit 2eb7d8d) builds the spine at 25% with the side
+channels of section 1, the channel buffers of section 2, the SRAM clocks
+of section 3, two met4 pairs a gap and met5 pairs at 27.2 um (floorplan,
+section 7), repair on the guides, detailed routing to its end, antenna
+repair after it and the ECO stage of flow/eco.tcl.
