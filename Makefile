@@ -69,6 +69,11 @@ route:
 # Repair with extracted parasitics on the routed block, which it replaces
 # (flow/eco.tcl)
 eco:
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_eco_$$corner.spef \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl \
+	    > $(LOGS)/5_4_eco_extract_$$corner.log 2>&1 || exit 1; \
+	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(CHECK_LOGS) eco
 

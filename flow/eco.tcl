@@ -6,16 +6,10 @@ load_design 5_route.odb 5_route.sdc
 source $::env(CFP_FLOW_DIR)/pre_global_route.tcl
 
 set block [ord::get_db_block]
-set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # ---------------------------------------------------------------------------
-# Extracted parasitics, one extraction per corner
+# Extracted parasitics of both corners (make eco extracts them first)
 # ---------------------------------------------------------------------------
-foreach {corner rules} {slow max fast min} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rcx_rules/rules.openrcx.sky130A.$rules.calibre
-  write_spef $::env(RESULTS_DIR)/5_eco_$corner.spef
-}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
 }

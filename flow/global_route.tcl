@@ -18,23 +18,32 @@ estimate_parasitics -global_routing
 
 # Repair with global-route parasitics (CFP_GRT_REPAIR_DESIGN and _TIMING)
 # The routes around the macros are longer than the placement's estimate,
-# so the wires are sized again here.
-if { $::env(CFP_GRT_REPAIR_DESIGN) } {
-  global_route -start_incremental
-  repair_design_helper
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-  estimate_parasitics -global_routing
+# so the wires are sized again here. The incremental route ends with
+# GRT-0232 on the remaining overflow even with -allow_congestion (run
+# fallback-1), so the block is routed again in full after the repair.
+proc cfp_violations { } {
+  return [format "%d slew, %d capacitance, %d fanout" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 }
+utl::info FLW 950 "global_route.tcl: before repair [cfp_violations]"
 
+set repaired 0
+if { $::env(CFP_GRT_REPAIR_DESIGN) } {
+  repair_design_helper
+  set repaired 1
+}
 if { $::env(CFP_GRT_REPAIR_TIMING) } {
-  global_route -start_incremental
   repair_timing_helper
+  set repaired 1
+}
+if { $repaired } {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  global_route -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
   estimate_parasitics -global_routing
+  utl::info FLW 951 "global_route.tcl: after repair [cfp_violations]"
 }
 
 # Antennas

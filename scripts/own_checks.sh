@@ -40,8 +40,9 @@ check four_state bash -c "ODB=$results/6_final.odb NETLIST=$scratch/6_final.v \
   openroad -no_init -no_splash -exit flow/write_netlist.tcl && \
   tests/four_state/run.sh $scratch/6_final.v $scratch/four_state"
 
-# Both utilization figures
-check utilization env FLOW_WORK="$flow_work" ODB="$results/6_final.odb" \
+# Both utilization figures, against the specification's 45% rather than
+# the outline that the flow was built on
+check utilization env FLOW_WORK="$flow_work" ODB="$results/6_final.odb" CFP_UTILIZATION=45 \
   openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 # Clock skew and clock-pin slew per corner and mode
