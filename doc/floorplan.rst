@@ -79,9 +79,15 @@ Each SRAM has its write port on one long side (din, wmask and two address
 bits on met4, within 300 um of one end), its read port on the other (dout1
 and clk1 on met4), and the rest of the address and the controls of both
 ports on its short sides (met3: ten for the write port, six for the read
-port). Turned a quarter, the long sides face east and west and the short
-sides north and south. R90 turns the write side east, MXR90 west, and both
-keep the write port's short-side pins at the macro's south end.
+port). Five of the read port's address bits (addr1[2:6]) lie on the read
+port's short side, 68 to 97 um from the write side, and two (addr1[7:8])
+on the write side, while addr1[0:1], csb1 and clk1 stay on or next to the
+read side. Each line-buffer column has address registers of its own
+(appendix A.2.5), which the placer puts near the pins that they drive.
+Turned a quarter, the long
+sides face east and west and the short sides north and south. R90 turns
+the write side east, MXR90 west, and both keep the write port's short-side
+pins at the macro's south end.
 
 Columns are numbered 0 to 3 from the west and rows 0 (south) and 1
 (north). The inner columns read into the spine. The line buffer takes
@@ -122,14 +128,14 @@ places them.
    Gap                 From x (um)  To x (um)    Width (um)  Holds
    ==================  ===========  ===========  ==========  ======================================
    west edge channel   10.12        46.00        35.88       read capture of column 0, west pins
-   west pair channel   462.54       498.64       36.10       line-buffer write staging
+   west pair channel   462.54       498.64       36.10       line-buffer write buses, buffers
    spine               915.18       1384.14      468.96      every unit's logic, south pins
-   east pair channel   1800.68      1848.74      48.06       write-back write staging
+   east pair channel   1800.68      1848.74      48.06       prefetch and write-back write buses
    east edge channel   2265.28      2313.34      48.06       write-back read capture, fwr staging
    ==================  ===========  ===========  ==========  ======================================
 
-The side channels are twice their width at the 45% outline (18 and 24 um
-at the edges, 18 and 32 um between the pairs), because the upright nets
+The side channels are wider than at the 45% outline (18 and 24 um at the
+edges, 18 and 32 um between the pairs), because the upright nets
 beside the macros' pin sides overflowed the narrow ones once the row
 channels were wide enough (runs closure, section 18). The height that the
 two macro rows leave (222.28 um) is shared 10 : 6 : 3 between the south,
@@ -150,8 +156,10 @@ router ran such nets straight over the write-back FIFO, at capacity 0,
 because repair had buffered them along the straight line between their
 ends (probe su25w, section 9).
 
-Rows stop 4 um short of every macro. flow/tapcell.tcl puts a well tap at
-the outer end of each short row, and every cell is within 15 um of a tap.
+Rows stop 4 um short of every macro. flow/tapcell.tcl places well taps
+along every row at a distance of 14 um, so that every cell lies within
+14 um of a tap, and adds one at the outer end of each row under 14 um,
+which the tap placer skips.
 
 Global routing uses met1 to met4 with the resource reductions below. The
 router already takes the macros, the met1 rails and the met4 straps off
@@ -175,7 +183,9 @@ otherwise read them and inflate cells.
 
 The crossing budget is the one that decided the outline. Each column's row
 channels give about 3.7 horizontal tracks per micron on met1 and met3
-after the reductions. The table gives the channel buffers that the probe
+after the reductions, or about 3.1 once the met1 rails' share of the
+tracks is taken off, so the room below is an estimate and the router's
+overflow after the tree is the judge. The table gives the channel buffers that the probe
 sb25w placed in each column against the room that flow/channel_buffers.tcl
 allows (four fifths of those tracks), at that probe's channel heights of
 117.0, 70.2 and 35.1 um.
@@ -480,7 +490,7 @@ strip that holds it.
    configuration crossings (u_config)           S0     6,364
    correlation and B-mode slices, alignment     S0     15,856
    axial FIR (u_axial)                          S0     60,978
-   line-buffer control (u_lateral.u_line_buffer)  S1   13,169
+   line-buffer control (u_line_buffer)          S1     13,169
    lateral filter (u_lateral)                   S1     83,973
    frame-read slice (u_frd_slice)               S2     8,917
    prefetch FIFO control and slots              S3     10,485

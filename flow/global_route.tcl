@@ -21,10 +21,11 @@ estimate_parasitics -global_routing
 # so the wires are sized again here. The incremental route ends with
 # GRT-0232 on the remaining overflow even with -allow_congestion (run
 # fallback-1), so the block is routed again in full after the repair.
+# The fanout count is left out: sta::max_fanout_violation_count crashes
+# here (signal 11 in CheckFanouts::check).
 proc cfp_violations { } {
-  return [format "%d slew, %d capacitance, %d fanout" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+  return [format "%d slew, %d capacitance" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 utl::info FLW 950 "global_route.tcl: before repair [cfp_violations]"
 
