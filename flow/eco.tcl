@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 repair_design_helper
 repair_timing_helper -setup
@@ -75,7 +74,11 @@ dict for {name net} $touched {
 }
 utl::info FLW 960 "eco.tcl: [dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# New guides for every net: an incremental route stops with GRT-0232 on
+# any overflow left, even with -allow_congestion (run fallback-1). The
+# untouched nets keep their wires.
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ---------------------------------------------------------------------------
 # Detailed routing, antennas and fill
