@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -282,8 +282,10 @@ if { [info exists ::env(CFP_CHANNEL_BLOCKAGE)] && $::env(CFP_CHANNEL_BLOCKAGE) }
     foreach {left right} {0 1 2 3} {
       channel_blockage $column_x($left) [expr {$row_y(0) + $macro_h}] \
         [expr {$column_x($right) + $macro_w}] $row_y(1)
-      channel_blockage [expr {$column_x($left) + $macro_w}] $row_y(0) \
-        $column_x($right) [expr {$row_y(1) + $macro_h}]
+      if { ![info exists ::env(CFP_PAIR_BLOCKAGE)] || $::env(CFP_PAIR_BLOCKAGE) } {
+        channel_blockage [expr {$column_x($left) + $macro_w}] $row_y(0) \
+          $column_x($right) [expr {$row_y(1) + $macro_h}]
+      }
     }
   }
 }
