@@ -100,7 +100,10 @@ foreach net [$block getNets] {
       lappend group([strip_at [pin_x $iterm]]) $iterm
     }
   }
-  if { $driver eq "" || [[[$driver getInst] getMaster] isBlock] } {
+  if { $driver eq "" } {
+    continue
+  }
+  if { [[[$driver getInst] getMaster] isBlock] && !$::env(CFP_CHANNEL_BUFFER_MACROS) } {
     continue
   }
   set from [strip_at [pin_x $driver]]

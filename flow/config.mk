@@ -109,6 +109,10 @@ export GPL_ROUTABILITY_DRIVEN ?= 0
 # A fixed buffer in a row channel for every net between two gaps of the
 # macro columns, and a second placement (flow/channel_buffers.tcl)
 export CFP_CHANNEL_BUFFERS ?= 1
+# Nets driven by an SRAM output too (1), or only by standard cells (0).
+# With the outer channels blocked, the outer columns' read data reach the
+# spine through these buffers (probe ob25).
+export CFP_CHANNEL_BUFFER_MACROS ?= 1
 
 # Timing-driven placement stopped in its virtual repair on the strips
 # (logger "argument not found" after RSZ-2007, run strips-2) and gave no

@@ -59,7 +59,7 @@ export CFP_EDGE_BLOCKAGE    ?= 1
 
 # Soft blockages in the west and east core-edge channels beside the outer
 # columns (1) or none (0)
-export CFP_OUTER_BLOCKAGE   ?= 0
+export CFP_OUTER_BLOCKAGE   ?= 1
 
 # Grid of the register block's flops at the spine's south-west corner,
 # width and height (um); empty leaves them free
