@@ -12,9 +12,9 @@ Huelva-CFP color-flow post-processor: floorplan
 ``cfp_top`` is a rectangular block of 2323.46 x 1610.24 um on sky130hd.
 Its eight SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8) stand turned a quarter
 in four columns of two, two columns on each side of a central spine that
-holds most of the logic. Narrow channels at the core edges and between the
-two columns of each pair hold the capture and staging flops at the SRAMs'
-outer pin sides. Signals use met1 to met4, and the supply grid met4 and
+holds the logic. The narrow channels at the core edges and between the two
+columns of each pair are kept free of logic and carry the SRAMs' buses
+from their outer pin sides. Signals use met1 to met4, and the supply grid met4 and
 met5. The SRAMs block met1 to met4 over their whole area, so every signal
 wire lies in the part of the core that the macros leave free, and every
 net between the spine and an outer channel runs through the row channels
@@ -127,11 +127,11 @@ places them.
    ==================  ===========  ===========  ==========  ======================================
    Gap                 From x (um)  To x (um)    Width (um)  Holds
    ==================  ===========  ===========  ==========  ======================================
-   west edge channel   10.12        46.00        35.88       read capture of column 0, west pins
+   west edge channel   10.12        46.00        35.88       read bus of column 0, west pins
    west pair channel   462.54       498.64       36.10       line-buffer write buses, buffers
    spine               915.18       1384.14      468.96      every unit's logic, south pins
    east pair channel   1800.68      1848.74      48.06       prefetch and write-back write buses
-   east edge channel   2265.28      2313.34      48.06       write-back read capture, fwr staging
+   east edge channel   2265.28      2313.34      48.06       read bus of column 3
    ==================  ===========  ===========  ==========  ======================================
 
 The side channels are wider than at the 45% outline (18 and 24 um at the
@@ -145,11 +145,16 @@ carries the AHB-Lite nets from the west pins and the frame buses between
 the south pins and the east columns.
 
 Soft blockages keep global placement out of the row channels across each
-column pair and out of the pair channels, which are left to the crossing
-buses. After the first placement each net whose driver and loads lie in
-different gaps gets a buffer (buf_4) in a row channel of every column that
-it crosses, fixed while the block is placed a second time
-(flow/channel_buffers.tcl). The channel is the one nearest the net's pins
+column pair, out of the pair channels and out of the edge channels beside
+the outer columns, which are left to the crossing buses. Logic in the pair
+channels took the write buses' tracks (probe np25, 41,761 of overflow),
+and logic in the east edge channel drew the velocity unit's first stage
+away from its registers (run fallback-1, -11.13 ns). After the first
+placement each net whose driver and loads lie in different gaps, an SRAM
+output included, gets a buffer (buf_4) in a row channel of every column
+that it crosses, fixed while the block is placed a second time
+(flow/channel_buffers.tcl). The outer columns' read data thus reach the
+spine through two buffers. The channel is the one nearest the net's pins
 with room left, the room being about the horizontal tracks of the channel
 after the flow's reductions less a fifth. Without these buffers the
 router ran such nets straight over the write-back FIFO, at capacity 0,
@@ -365,6 +370,8 @@ outlines with the doubled side channels of section 4 (runs/fallback.rst).
    su20w, 20%, no channel buffers               2,398       3.93         0.00
    sb30w, 30%, channel buffers                  6,706       4.10         -5.50
    sb25w, 25%, channel buffers                  94          3.75         -4.76
+   np25, sb25w without pair-channel blockages   41,761      5.62         -0.06
+   ob25, sb25w with the outer channels blocked  34          3.12         -0.03
    ===========================================  ==========  ===========  =============
 
 Without channel buffers the overflow at 25% and 20% lay over the
@@ -373,9 +380,10 @@ along the straight line between the east edge channel and the east pair
 channel. With channel buffers the 25% probe keeps 94 units in the middle
 row channel, and at 30% the row channels across the line-buffer pair
 overflow (6,631 units over its macros). The block is therefore built at
-25%. The probes' setup slack after global route (down to -12.5 ns) comes
-from a few gates that drive the detoured wires unbuffered, which the
-repair on the guides sizes again. The outline goal stays in the limits,
+25%. In sb25w and in the first build on it (fallback-1) the velocity
+unit's first stage lay in the east edge channel, and setup missed by 11 ns
+at global route. With the outer channels blocked as well (ob25) every
+unit stays in the spine, and the slack after the tree is met. The outline goal stays in the limits,
 and the miss is listed with these figures in signoff/pending.
 
 A  Appendix: distributed arrangement (strips)

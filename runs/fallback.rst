@@ -136,11 +136,101 @@ The nearest ungated tree buffer lay up to 794 um from an SRAM pin (su20w),
 because the flops beside some read sides are all behind clock gates. Those
 feeds are left to the tree's repair of long clock wires.
 
-4  Build on the fallback outline
-================================
+4  First build (fallback-1)
+===========================
 
-The committed flow (commit 2eb7d8d) builds the spine at 25% with the side
-channels of section 1, the channel buffers of section 2, the SRAM clocks
-of section 3, two met4 pairs a gap and met5 pairs at 27.2 um (floorplan,
-section 7), repair on the guides, detailed routing to its end, antenna
-repair after it and the ECO stage of flow/eco.tcl.
+fallback-1 is ``make signoff`` at 12 threads in a fresh clone of commit
+2eb7d8d, the spine at 25% with the side channels of section 1, the
+channel buffers of section 2, the SRAM clocks of section 3, two met4 pairs
+a gap, met5 pairs at 27.2 um, repair on the guides, detailed routing to
+its end with antenna repair after it, and the ECO stage. Its first global
+route after the tree had 71 units of overflow. The repair on the guides
+then stopped the run twice, and the stage was restarted each time from
+the clock-tree database in the same folder with the fixed script
+(commits 7fe101f and 05d4426):
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: global_route.tcl, 29 GRT-0232
+   2# sta::CheckFanouts::check(...)            (signal 11)
+
+The incremental route after the repair ends with GRT-0232 on any overflow
+left, although it was given -allow_congestion, so the block is now routed
+globally again in full after the repair. The fanout count that the stage
+printed crashed in OpenSTA, and only the slew and capacitance counts are
+printed now.
+
+.. table:: Global route of fallback-1
+
+   ========================================  ==============  ==============
+   Figure                                    first route     after repair
+   ========================================  ==============  ==============
+   slew / capacitance violations             2,668 / 71      555 / 11
+   buffers inserted / cells resized                          454 / 348
+   setup WNS, slow (ns)                      -10.21          -11.13
+   setup TNS, slow (ns)                      -417            -531
+   SRAM read slack, slow (ns)                                0.52
+   hold WNS, slow / fast (ns)                                0.18 / 0.00
+   global-route overflow                     71              96
+   ========================================  ==============  ==============
+
+Repair did not recover the setup slack. The worst path runs from
+u_persistence.out_im[19] through 14 levels of the velocity unit's first
+stage to u_estimate.g_step[1].forward[84], and every gate of that stage
+lies in the east edge channel (x about 2280 um), while the register is in
+the spine:
+
+.. code-block:: text
+
+   5    0.46    4.79    3.64   11.96 ^ _062384_/X (sky130_fd_sc_hd__xor2_4)
+   1    0.57    3.70    2.80   26.31 v _063809_/Y (sky130_fd_sc_hd__nand3_4)
+   1    0.09    0.20    1.82   28.13 v cross_buffer932/X (sky130_fd_sc_hd__buf_8)
+                                -10.59   slack (VIOLATED)
+
+Global placement put 38 of the persistence unit's flops, those that write
+the write-back FIFO, in the east edge channel. Their SRAM pins face the
+east pair channel, which is blocked, and the edge channel lies 417 um from
+those pins against 464 um for the spine. The velocity unit's first stage,
+which they feed, followed them. Detailed routing of fallback-1 went on at
+4 threads beside the probes below, from 47,844 violations after round 0
+to 1,066 after round 10.
+
+5  Blocked outer channels (np25, ob25)
+======================================
+
+Two probes at 3 threads judged the cause, each from fallback-1's
+synthesis to the global route after the tree. np25 removed the soft
+blockages of the pair channels, so that the write staging could sit at the
+write pins. ob25 instead blocked the outer edge channels too
+(CFP_OUTER_BLOCKAGE), so that no logic lies beyond an outer column, and
+gave the nets driven by an SRAM output channel buffers as well
+(CFP_CHANNEL_BUFFER_MACROS), so that the outer columns' read data reach the
+spine through the row channels instead of over the macros.
+
+.. table:: Probes after the tree at 25%
+
+   ========================================  ==============  ==============  ==============
+   Figure                                    fallback-1      np25            ob25
+   ========================================  ==============  ==============  ==============
+   channel buffers                           932             1,311           566
+   setup WNS after the tree, slow (ns)       -1.34           -1.66           +0.07
+   setup WNS at global route, slow (ns)      -10.21          -12.95          -1.78
+   SRAM read slack at global route (ns)      0.52 (repair)   -0.06           -0.03
+   global-route overflow after the tree      71              41,761          34
+   global-route use of all layers            36.6%           53.3%           29.7%
+   global-route wirelength (m)               3.75            5.62            3.12
+   ========================================  ==============  ==============  ==============
+
+With logic in the pair channels the write buses lose their tracks and the
+overflow rises to 41,761. With the outer channels blocked every unit's
+logic stays in the spine, the wirelength falls by a sixth, the slack after
+the tree is met, and the overflow falls to 34. ob25's settings are
+committed (commit 92ec14f).
+
+6  Build on the fallback outline (fallback-2)
+=============================================
+
+fallback-2 is ``make signoff`` at 11 threads in a fresh clone of commit
+92ec14f, the flow of fallback-1 with the outer channels blocked and the
+SRAM-driven nets buffered through the row channels.

@@ -54,3 +54,5 @@ su25w,spine,global route after tree (probe),-6.401,-659.374,3.875,-0.204,1.384,1
 su20w,spine,global route after tree (probe),-3.967,-446.325,3.582,-0.404,-0.002,2398,,420196,55748,"as su25w at a 20% outline (core 2409.94 x 1661.92 um); after the tree +0.022 ns; 54 nets between the east edge and east pair channels run over the write-back FIFO (runs fallback, section 1)"
 sb25w,spine,global route after tree (probe),-12.482,-902.164,2.639,-0.801,-4.756,94,,413877,55838,"su25w with channel buffers on the spine (925 buffers), met4 pairs per gap; after the tree -0.956 ns; 94 of overflow left in the middle row channel; slack from gates driving detoured wires unbuffered (runs fallback, section 2)"
 sb30w,spine,global route after tree (probe),-11.915,-1128.255,2.395,-1.064,-5.503,6706,,416398,56083,"sb25w at a 30% outline (core 2228.24 x 1536.80 um, 990 channel buffers); after the tree -2.188 ns; the row channels across the line-buffer pair overflow (runs fallback, section 2)"
+np25,spine,global route after tree (probe),-12.946,-1826.233,3.156,-3.275,-0.059,41761,,438617,57480,"fallback-1 flow without the soft blockages of the pair channels (CFP_PAIR_BLOCKAGE = 0), 3 threads beside fallback-1's detailed routing; logic in the pair channels takes the write buses' tracks (runs fallback, section 5)"
+ob25,spine,global route after tree (probe),-1.783,-337.585,3.514,0.330,-0.034,34,,410847,55627,"fallback-1 flow with the outer edge channels blocked and channel buffers on SRAM-driven nets too (566 buffers), 3 threads; after the tree +0.069 ns; wirelength 3.12 m against 3.75 m (runs fallback, section 5)"
