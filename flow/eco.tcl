@@ -10,6 +10,10 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # Extracted parasitics of both corners (make eco extracts them first)
 # ---------------------------------------------------------------------------
+# The placement estimate comes first, so that repair has a model for the
+# nets that it changes (EST-0027 otherwise), and the SPEF then replaces it
+# on every routed net.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
 }

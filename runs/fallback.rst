@@ -192,9 +192,11 @@ Global placement put 38 of the persistence unit's flops, those that write
 the write-back FIFO, in the east edge channel. Their SRAM pins face the
 east pair channel, which is blocked, and the edge channel lies 417 um from
 those pins against 464 um for the spine. The velocity unit's first stage,
-which they feed, followed them. Detailed routing of fallback-1 went on at
-4 threads beside the probes below, from 47,844 violations after round 0
-to 1,066 after round 10.
+which they feed, followed them. Detailed routing of fallback-1 went on,
+from round 6 at 4 threads, beside the probes below, from 47,844
+violations after round 0 to 1,047 after round 11. It was stopped in round
+12, once fallback-2 had passed its global route, so fallback-1 has no
+routed database.
 
 5  Blocked outer channels (np25, ob25)
 ======================================
