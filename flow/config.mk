@@ -150,10 +150,14 @@ export CFP_GRT_REPAIR_DESIGN ?= 1
 export CFP_GRT_REPAIR_TIMING ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 
-# Detailed routing runs to its end on the guides of the fallback outline,
-# and antennas are repaired on the guides and again after it.
+# Detailed routing on the guides of the fallback outline falls to about
+# 1,000 violations by round 11 and then by 2% a round, most of them at the
+# SRAMs' met4 pins (runs fallback-1 and fallback-2), so it stops after
+# round 12 instead of 64. Antennas are repaired on the guides and once
+# more after it.
+export DETAILED_ROUTE_END_ITERATION ?= 12
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 export SKIP_REPORT_METRICS  ?= 0
 
 # The final report's drop analysis names the block's own supplies, at the

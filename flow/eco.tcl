@@ -88,7 +88,7 @@ global_route -allow_congestion -congestion_iterations 30 \
 # Detailed routing, antennas and fill
 # ---------------------------------------------------------------------------
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -or_seed $::env(OR_SEED)]
+  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
 if { [check_antennas] } {
   repair_antennas
