@@ -188,15 +188,16 @@ figures are in runs/fallback.rst and signoff/pending.
    ====  =====================================================  ========  =================================================  ==============================
    ID    Failing case                                           Severity  Fix                                                Cover
    ====  =====================================================  ========  =================================================  ==============================
-   E1    the SRAMs' current enters through the strap on each    high      none before the build: the estimate stays a plan   sign-off IR of fallback-1;
-         row's lower vccd1 bar (22.5 mA a strap), so a grid               figure and the sign-off's IR decides, as on        the via4 current is not
-         model gives 32.7 mV against 32 mV, and a via4 of one             strips-5 (0.48% with the same feed); a pair on     judged by the sign-off and
-         cut where a pair-channel strap crosses carries 5 mA              the upper bars is the next change if it fails      stays open
-   E2    the channel buffers cost the outer SRAMs' half-cycle   high      repair on the guides sizes the gate that drives    SRAM read slack of
-         read 6.1 ns at global route (sb25w -4.76 ns against              the detoured wire (the fixed buffers stay, as      fallback-1 at global route
-         su25w +1.38 ns)                                                  without them the nets ran over the macros)         and in sign-off
-   E3    the channel room counts the met1 tracks under the      medium    the room is marked as an estimate (floorplan       global-route overflow of
-         rails, 19% too high (about 3.1 tracks per micron)                section 5); the committed row heights differ       fallback-1 after the tree
+   E1    the SRAMs' current enters through the strap on each    high      none before the build: the estimate stays a plan   sign-off IR of fallback-2:
+         row's lower vccd1 bar (22.5 mA a strap), so a grid               figure and the sign-off's IR decides, as on        
+         model gives 32.7 mV against 32 mV, and a via4 of one             strips-5 (0.48% with the same feed); a pair on     0.24% (3.87 mV); the via4
+         cut where a pair-channel strap crosses carries 5 mA              the upper bars is the next change if it fails      current is not judged, open
+   E2    the channel buffers cost the outer SRAMs' half-cycle   high      the outer edge channels are blocked and the SRAM   fallback-2: SRAM read +0.16 ns
+         read 6.1 ns at global route (sb25w -4.76 ns against              outputs get channel buffers too (probe ob25), so   at global route, setup met in
+         su25w +1.38 ns)                                                  each read bus leaves its SRAM through a buffer in  every sign-off corner
+                                                                          a row channel; repair on the guides does the rest
+   E3    the channel room counts the met1 tracks under the      medium    the room is marked as an estimate (floorplan       38 of global-route overflow
+         rails, 19% too high (about 3.1 tracks per micron)                section 5); the committed row heights differ       after the tree on fallback-2
                                                                           from the probe's, so the build is the judge
    E4    no step sets or measures the arrival at the SRAM       medium    the latency balancing brings each SRAM pin to      sign-off slack of every SRAM
          clock pins once they are taken off the tree                      the registers' mean arrival (flow/cts.tcl), and    path with propagated clocks
@@ -204,16 +205,16 @@ figures are in runs/fallback.rst and signoff/pending.
    E5    section 3 left out that most read-address pins lie     low       section 3 completed; the column address            floorplan section 3
          on or near the write side                                        registers of appendix A.2.5 stay
    E6    with a tap only at the outer end of a row, cells in    medium    the document left out the taps every 28 um that    DRC of the sign-off on
-         the side channels lie up to 44 um from a tap                     flow/tapcell.tcl places along every row;           fallback-1
+         the side channels lie up to 44 um from a tap                     flow/tapcell.tcl places along every row;           fallback-2
                                                                           section 4 corrected
    E7    the scan chains are not counted in the crossing        medium    none: the chains are stitched by location after    global route and detailed
-         budget, and their legs across columns get no channel             the channel buffers (six chains within 10%), so    routing of fallback-1; open
+         budget, and their legs across columns get no channel             the channel buffers (six chains within 10%), so    routing of fallback-2; open
          buffer                                                           their legs are routed as they fall
    E8    the gap table placed staging flops in the pair         low       table corrected: the pair channels carry the       floorplan section 4
          channels, which soft blockages keep free                         write buses and buffers
    E9    the met5 lattice lies 0.7 of a track off the met5      low       none yet, as D9: moving the lattice moves the      open
          tracks, so the chip keeps five tracks a gap, not six             SRAM rows with it
    E10   the spine and edge channels hold the placed cells at   low       none: the specification's 45% is the starting      placement density of
-         48% on average, up to 56% in the spine                           utilization of the core less the macros, not a     fallback-1
+         48% on average, up to 56% in the spine                           utilization of the core less the macros, not a     fallback-2
                                                                           density limit
    ====  =====================================================  ========  =================================================  ==============================

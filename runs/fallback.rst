@@ -235,4 +235,86 @@ committed (commit 92ec14f).
 
 fallback-2 is ``make signoff`` at 11 threads in a fresh clone of commit
 92ec14f, the flow of fallback-1 with the outer channels blocked and the
-SRAM-driven nets buffered through the row channels.
+SRAM-driven nets buffered through the row channels. It followed ob25
+exactly up to the clock tree. Detailed routing, still set to run to round
+64, stood at 1,659 violations after round 5 and was stopped in round 7,
+because it fell by a few per cent a round as on fallback-1. The stages
+from detailed routing on were then run in the same folder from the
+global-route database, with detailed routing bounded at round 12 and one
+antenna round after it (DETAILED_ROUTE_END_ITERATION = 12,
+MAX_REPAIR_ANTENNAS_ITER_DRT = 1 on the command line, the setting
+committed since in commit adee163), followed by ``make final views
+rebuilt-views``, ``signoff run signoff/cfp.toml --record`` and the own
+checks. The ECO stage was not run. Routing took 81 minutes at 11 threads, the
+final report, GDS and views 3 minutes and the sign-off 14.
+
+.. table:: Stages of fallback-2
+
+   ========================================  ====================================
+   Stage                                     Result
+   ========================================  ====================================
+   placement                                 setup -0.79 ns, SRAM read +0.23 ns
+   clock tree and its repair                 setup +0.07 ns, hold +0.05 ns at ff
+   global route, repair on the guides        overflow 38, setup -0.06 ns, 2,345
+                                             slew and 11 capacitance faults
+                                             before repair, 489 and 1 after
+   antennas on the guides                    866 nets, 1,975 diodes, 15 left
+   detailed routing, rounds 0 to 12          44,065 to 844 violations
+   antenna round after it                    111 nets, 136 diodes, then 1,626
+                                             violations after 12 more rounds
+   final report                              worst setup slack +0.40 ns
+   ========================================  ====================================
+
+The sign-off ends as below.
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+   OPEN  electrical   11 of 19 items passed
+   OPEN  slack        46 of 48 items passed
+   OPEN  clocks       14 of 16 items passed
+   OPEN  routing      4 of 11 items passed
+   OPEN  lvs          9 of 10 items passed
+   OPEN  drc          3 of 6 items passed
+   FAIL  goals        1 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL cfp (not signed off): 21 passed; failed: rebuilt, goals; open:
+   routing, antenna, drc, lvs, slack, clocks, electrical
+
+.. table:: Sign-off figures, strips-5 and fallback-2
+
+   ========================================  ==============  ==============
+   Figure                                    strips-5        fallback-2
+   ========================================  ==============  ==============
+   outline (utilization)                     45%             25%
+   global-route overflow after the tree      101,985         38
+   router violations left                    29,538          1,626
+   shorts                                    110,359         14
+   DRC markers (kit deck)                    126,185         531
+   LVS shorts                                1,179           13
+   antenna nets                              198             10
+   setup slack, worst of all corners (ns)    -9.99           +0.16
+   hold slack, worst (ns)                    -7.47           -0.016
+   clock-pin slew at tt (ps)                 930             214.8
+   clk port skew at ss (ns)                  1.63            passes
+   pins over the slew limit at ss            9,775           450
+   IR drop, VPWR                             0.48%           0.24%
+   power on the workload (mW)                161.0           158.1
+   wirelength in the sign-off (m)            3.85            2.44
+   ========================================  ==============  ==============
+
+The failures: goals is the outline of cfp:goals, which the pending file
+of commit 92ec14f did not yet list; rebuilt compared views/, which still
+held strips-5's release views, with fallback-2's. fallback-2's views were
+then copied into views/ with ``make release-views``, and ``signoff run
+signoff/cfp.toml --only rebuilt`` on fallback-2's folder passes 3 of 3.
+
+Most router violations (422 met4 spacing, 261 met4 minimum area, 54 met4
+shorts) lie on the nets of the clkbuf_8 that drives each SRAM clock pin
+(cfp_sram_clock_net), which are clock nets and so routed on met3 and met4
+only into a met4 pin at the macro edge, and the kit's deck sees them as
+522 m4.1 width markers. The met1 shorts lie at about (1032, 1169) um in
+the spine. Routing those 16 nets on the signal layers and an ECO on the
+shorted nets are the next fixes. The hold miss at ff (-16 ps on 12 scan
+inputs of u_corr_slice) and the electrical and clock-slew misses are what
+the ECO stage is for, which this run did not reach.

@@ -7,86 +7,78 @@ autocorrelator, smooths them axially, laterally and across frames, and sends a
 converter at one pixel per 80 MHz cycle. It is built on sky130hd with the fab's
 approved cell list and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Cells and SRAMs of the final database of run strips-5](runs/final_strips5.png)
+![Cells and SRAMs of the final database of run fallback-2](runs/final_fallback2.png)
 
-**Status: not signed off.** The RTL, with the configuration bus and the
-line-buffer column registers of the distributed floorplan (merged at
-commit 0e97ee2, last changed at 4aef123), passes the function checks of
-the sign-off. One `make signoff`
-from a clean checkout at 12 threads (run strips-5, commit f471ba7) rebuilt
-the block on the distributed floorplan of five placement strips, to GDS,
-the hand-off views, the full sign-off and the project's own checks. Its sign-off ends SIGNOFF FAIL only on a stale
-pending row (parasitics, which now pass) and is otherwise OPEN: 22 checks
-pass, among them every function, logic, placement, grid, power, IR,
-constraint and rebuilt-view check, and routing, antenna, DRC, LVS, slack,
-clocks and electrical stay open.
-The 45% outline does not route with any of the three arrangements tried
-(the grid, the central spine and the strips): global routing after the
-tree leaves 101,985 of overflow on the strips and 61,757 on the spine
-(spine-27), and the routing, antenna, DRC, LVS, slack, clock and
-electrical items follow from it. Every open item is listed in
-`signoff/pending`.
+**Status: not signed off.** No arrangement of the macros routed at the
+specified 45% outline (a grid, a central spine and five placement strips,
+with 378,410, 61,757 and 101,985 units of global-route overflow), so the
+block is built on the fallback outline of the plan's floorplan section: the
+spine at 25% utilization, die 2323.46 x 1610.24 um, with the outline goal of
+the limits left as a listed miss. Run fallback-2 (a clean `make signoff`
+of commit 92ec14f at 11 threads through global routing, then detailed
+routing and the rest restarted in the same folder with detailed routing
+bounded at round 12, the setting committed since) routes with 38 units of
+global-route overflow and meets setup in every mode and corner. Its
+sign-off (`signoff run signoff/cfp.toml --record`) ends SIGNOFF FAIL with
+21 checks passed: it failed on the outline goal and on the release views,
+which views/ then still held from strips-5 (both listed or fixed since),
+and left open routing, antenna, DRC, LVS, slack (hold at ff by 16 ps),
+clocks (clock-pin slew at tt) and electrical. Every open item is in
+`signoff/pending`. The ECO stage of `make signoff` (flow/eco.tcl) was not
+run on fallback-2.
 
 ## Targets and results
 
-The flow figures come from run strips-5 (commit f471ba7) and the full
-`signoff run signoff/cfp.toml --record` on its database, run from the
-commit after it that recorded them.
-Where a figure is from another run, the run is named. Runs are listed in
-`runs/runs.csv` and described in `runs/*.rst`, the strips in
-`runs/strips.rst`. The figures that sign-off records are in
+The figures come from run fallback-2 at commit 92ec14f and its recorded
+sign-off, unless another run is named. Runs are listed in `runs/runs.csv`
+and described in `runs/*.rst`, the fallback outline in
+`runs/fallback.rst`. The figures that sign-off records are in
 `runs/signoff.csv`.
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | strips-5 sign-off (bench, goals) | met |
-| Latency from the completing beat | at most 21 cycles | 21 for every pixel of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | strips-5 sign-off bench logs | met |
-| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func -9.99 ns at ss, -2.02 ns at tt, +0.32 ns at ff; after the tree -0.97 ns | strips-5 sign-off | open |
-| Hold, also at ff | hold slack at least 0 | func -7.47 ns at ss, -3.51 ns at ff (SRAM address behind a slot 1 clk1 pin of 13.6 ns slew) | strips-5 sign-off | open |
-| Scan shift at 20 MHz | setup and hold at least 0 | setup +1.28 ns at ss, +9.43 ns at ff; hold -7.47 ns at ss | strips-5 sign-off | setup met, hold open |
-| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass; the slow timing model misses 10 input and 102 output budgets | strips-5 sign-off, check-views | constraints met, timing open |
-| Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 59,656 placed after tree, repair, 786 channel buffers and 3,775 antenna diodes | strips-5 sign-off (size, placement) | K set |
-| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | strips-5 (scripts/check_cells.py) | met |
-| Starting utilization | 45% | 45.41% (cells at synthesis over core less SRAMs); 89.39% final with the SRAMs (`utilisation_pct`) | strips-5 | met |
-| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2098.06 x 1447.04 um (1.45), die 2118.30 x 1468.80 um, 3,111,359 um2 | strips-5 sign-off (goals) | met |
-| Static IR drop | 2% per rail | 0.48% (7.66 mV), 9 mW per SRAM, met5 pairs every 27.2 um | strips-5 sign-off (ir) | met |
-| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order, each interface under its strip | strips-5 (scripts/check_pins.py, check-views) | met |
-| Scan | six chains within 10% | 761 to 762 flops, one lockup latch; shift simulation of the final database passes; scan_out unknown after reset on strips-5 (stitch fixed since, not routed) | strips-5 (tests/scan, tests/four_state) | open |
-| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | clk port skew 1.63 ns at ss, clock-pin slew 0.93 ns at tt (sign-off), 9.41 ns at the SRAM clk1 pins (own report); hclk within its limits | strips-5 | open |
-| Routing, DRC, LVS | clean | 101,985 global-route overflow; 29,538 router markers, 110,359 shorts; 126,185 DRC markers; 1,179 LVS shorts; 198 antenna nets | strips-5 sign-off | open |
-| Sign-off in both modes at both corners | SIGNOFF PASS | recorded run: SIGNOFF FAIL on the stale parasitics row, OPEN otherwise, 22 passed; release run (`--release`): SIGNOFF FAIL, 24 passed, the 7 open items of signoff/pending failed (runs/release.rst) | strips-5 | open |
-| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches; 38 of 38 clock-gate test-enable cuts caught | strips-5 sign-off | met |
-| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in strips-5; abstract and both Liberty files in views/, equal to the rebuilt ones (rebuilt passes) | strips-5 | written, not signed off |
+| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-2 sign-off (bench, goals) | met |
+| Latency from the completing beat | at most 21 cycles | 21 for every pixel of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-2 sign-off bench logs | met |
+| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | +0.16 ns worst over both modes and all corners (func and shift at ss, tt and ff) | fallback-2 sign-off (slack) | met |
+| Hold, also at ff | hold slack at least 0 | -0.016 ns at ff in func and shift, 12 of 10,107 endpoints (scan input of u_corr_slice); met at ss and tt | fallback-2 sign-off (slack) | open |
+| Scan shift at 20 MHz | setup and hold at least 0 | setup met; hold as func at ff | fallback-2 sign-off | setup met, hold open |
+| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass, every port within budget in the sign-off's timing; the slow timing model misses 67 of 120 outputs when judged from the clock port | fallback-2 sign-off, check-views | met in sign-off, model open |
+| Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 58,019 after the tree, repair and 566 channel buffers | fallback-2 sign-off (size), global route | K set |
+| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-2 (scripts/check_cells.py) | met |
+| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 71.65% with the SRAMs | fallback-2 (scripts/utilization.tcl) | missed (fallback) |
+| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,291 um2 | fallback-2 sign-off (goals) | missed (fallback) |
+| Static IR drop | 2% per rail | 0.24% (3.87 mV), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-2 sign-off (ir) | met |
+| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order, x 1042.59 to 1280.87 um | fallback-2 (scripts/check_pins.py, check-views) | met |
+| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-2 (tests/scan, tests/four_state) | met |
+| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | skew passes in both modes (own report: clk 0.28 ns at ss); clock-pin slew 214.8 ps at tt on 63 of 4,571 clock pins | fallback-2 sign-off (clocks), scripts/clock_report.tcl | skew met, slew open |
+| Routing, DRC, LVS | clean | 38 global-route overflow; 1,626 router markers, 14 shorts; 531 DRC markers (522 m4.1 at SRAM pins); 13 LVS shorts; 10 antenna nets | fallback-2 sign-off | open |
+| Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; failed goals and rebuilt (views since replaced, rebuilt passes alone); open routing, antenna, drc, lvs, slack, clocks, electrical | fallback-2 | open |
+| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches; 38 of 38 clock-gate test-enable cuts caught | fallback-2 sign-off | met |
+| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-2; abstract and both Liberty files in views/ | fallback-2 | written, not signed off |
 
 ## Open work
 
-* Routing at the 45% outline. The strips remove the spine's crossing
-  problem (each crossing net gets a buffer in a row channel), but each
-  strip is about 100 um wide and 1,450 um tall and routes most of its nets
-  upright on met2 and met4: met2 is used at 115% after the tree at 45%,
-  89% at 35% and 79% at 30%, with 97,288, 56,022 and 34,595 of overflow
-  (runs strips-4, strips-u35b, strips-u30b). The spine was lower at every
-  outline (61,757 after the tree at 45%, 6,367 at placement at 30%). No
-  outline tried routes clean, so plan section 8's fallback outline is not
-  found, and the outline stays the specification's.
-* From it follow the open routing, antenna, DRC, LVS, slack, clock and
-  electrical items. Detailed routing is bounded at two rounds, antennas
-  are repaired on the guides only and repair after global routing is off,
-  because the guides overflow (runs closure, sections 14 and 17).
-* The hand-off views of strips-5 fail the project's view check on timing
-  (the Liberty arcs against the port budgets), as the slack does.
-* The SRAM inputs are held to 0.06 ns at the slow corner, the edge of
-  what a buf_8 at the pin can drive, so that they stay within the typical
-  view's 0.04 ns index. Every SRAM timing figure is an estimate from that
-  typical-only view.
-* The clock report judges the specification's 150 ps clock-pin slew and
-  port skew per corner and mode, and fails on strips-5 (clk skew 1.60 ns
-  at ss, 9.41 ns of slew at the slot 1 SRAMs' clk1 pins at tt).
-* The four-state simulation of strips-5 read scan_out unknown after reset:
-  the stitch had gated the tie's net behind the port and channel buffers,
-  not the port. The stitch now drives each port itself (commit 5d3451a; the
-  re-stitched placement of strips-6 passes shift and four-state, 10 of
-  10), but no routed database has that yet.
+* The outline. The specified 45% outline does not route with the grid,
+  the spine or the strips (runs closure, spine and strips). The spine with
+  channel buffers overflows at 30% (probe sb30w, 6,706) and routes at 25%,
+  so the block stands on 25% and both the outline goal and the starting
+  utilization are listed as missed. No outline between 25% and 30% was
+  tried.
+* Routing, DRC and LVS. Detailed routing stops at about 1,600 violations
+  after round 12 and one antenna round. Most lie at the SRAM clock pins,
+  whose own clkbuf_8 nets are routed on the clock layers (met3 and met4)
+  into a met4 pin at the macro edge (the DRC's 522 m4.1 markers), and 13
+  shorts on met1 lie in one spot of the spine. Routing the SRAM clock nets
+  on the signal layers, and a detailed-route ECO of the shorted nets, are
+  the next steps.
+* Hold at ff misses by 16 ps on 12 scan inputs, clock-pin slew at tt is
+  214.8 ps on 63 pins, 450 pins exceed the 1.0 ns slew limit at ss, and
+  6 SRAM outputs drive more than their capacitance limit. The ECO stage
+  written for them (flow/eco.tcl: extraction per corner, repair,
+  incremental legalisation, global and detailed routing) was run on
+  strips-5's database up to its global route only.
+* The slow timing model misses 67 output budgets when judged from the
+  clock port, because each arc holds the block's insertion delay.
 * The gates test catches all 38 clock gates with their test enable cut,
   but its prefetch and snapshot phases rely on the RTL's structure beyond
   the specification (three output slots ahead of the SRAMs, a held
@@ -97,18 +89,19 @@ Where a figure is from another run, the run is named. Runs are listed in
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants sign-off groups, model tests, case-file check, flow through the clock tree, approved-cell and floorplan checks, own check tests (each seen failing on a broken input), early sign-off on the placed database |
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | flow stages in `build/flow` (each restarts from its own first step) |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `final` | flow stages in `build/flow` (each restarts from its own first step) |
 | `make views` | hand-off views of the final database in `build/flow/handoff`: GDS, abstract LEF, Liberty and SPEF at the slow and fast corners (one session each), netlist, SDC, pin file and the approved-cell script |
 | `make check-views` | the abstract against the database and the pin file, both timing models against the port budgets of the SDC |
 | `make release-views RELEASE_RUN=NAME` | copies a run's abstract and timing models into `views/` under a header naming the run |
 | `make picture`, `make routed-picture` | pictures of the placed and the final database |
 | `make groute-probe` | global route with overflow allowed, for judging a floorplan (`CFP_PROBE_STAGE=4_cts` after the tree) |
-| `make signoff` | the level from a clean flow folder to GDS and the hand-off views, `signoff run signoff/cfp.toml`, then the own checks on the final layout (scripts/own_checks.sh) |
+| `make signoff` | the level from a clean flow folder to GDS (the ECO stage included) and the hand-off views, `signoff run signoff/cfp.toml`, then the own checks on the final layout (scripts/own_checks.sh) |
 | `signoff run signoff/cfp.toml` | the whole sign-off |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` is a scratch
-folder; nothing in it is committed. `FLOORPLAN_STYLE=spine` selects the
-central spine instead of the strips.
+folder; nothing in it is committed. `FLOORPLAN_STYLE=strips` with
+`CFP_UTILIZATION=45` and the outline of the specification selects the
+distributed floorplan of five strips instead of the spine.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
@@ -126,6 +119,6 @@ Verilator, Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`.
 | `flow/`, `floorplan/` | ORFS settings, hooks, strip assignment, pin file |
 | `scripts/` | approved-cell derivation and checks, SRAM run-time views, floorplan, clock, pin, view, utilization and latency checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | release abstract and timing models (run strips-5) |
+| `views/` | release abstract and timing models (run fallback-2) |
 | `doc/` | specification, interface, floorplan, cell list, integration notes, design review |
 | `runs/` | run table, run records, pictures |
