@@ -197,7 +197,7 @@ figures are in runs/fallback.rst and signoff/pending.
          su25w +1.38 ns)                                                  each read bus leaves its SRAM through a buffer in  every sign-off corner
                                                                           a row channel; repair on the guides does the rest
    E3    the channel room counts the met1 tracks under the      medium    the room is marked as an estimate (floorplan       38 of global-route overflow
-         rails, 19% too high (about 3.1 tracks per micron)                section 5); the committed row heights differ       after the tree on fallback-2
+         rails, 19% too high (about 3.1 tracks per micron)                section 5); the committed row heights differ       after repair on fallback-2
                                                                           from the probe's, so the build is the judge
    E4    no step sets or measures the arrival at the SRAM       medium    the latency balancing brings each SRAM pin to      sign-off slack of every SRAM
          clock pins once they are taken off the tree                      the registers' mean arrival (flow/cts.tcl), and    path with propagated clocks

@@ -59,7 +59,7 @@ the synthesis of the current RTL (commit 4aef123).
    core width                                  2098.06 um           2303.22 um
    core origin                                 (10.12, 10.88) um    (10.12, 10.88) um
    die                                         2118.30 x 1468.80    2323.46 x 1610.24
-   die area                                    3,111,359 um2        3,741,291 um2
+   die area                                    3,111,359 um2        3,741,328 um2
    cells over core less SRAMs                  45.41%               24.95%
    cells and SRAMs over core                   86.34%               71.65%
    ==========================================  ===================  ===================

@@ -18,26 +18,30 @@ approved cell list and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 Ports, formats and registers are defined in Huelva-CFP color-flow
 post-processor: interface, which this datasheet follows.
 
-The block is not signed off. Every figure below names the run that made it.
-Unless another is named, that run is spine-27, the clean ``make signoff`` at
-commit 636c380, whose routing did not converge (section 12). Its timing and
-electrical figures therefore describe that layout and not a releasable one.
+The block is not signed off, and its sign-off ends SIGNOFF FAIL (section
+12). The figures below come from run fallback-2 unless another run is named.
+fallback-2 is the ``make signoff`` of commit 92ec14f on the fallback outline
+at 25% utilization, with detailed routing restarted from its global-route
+database, bounded at round 12 and followed by one antenna round. Its
+routing leaves markers and shorts at the SRAM pins and in the spine, so its
+timing and electrical figures describe that layout and not a releasable one.
 
 2  Outline, pins and layers
 ===========================
 
-The outline was fixed at the RTL freeze (commit 10b2710) and holds for every
-macro arrangement. It is given below, with the origin at the die's lower
-left corner.
+The block is built on the fallback outline of its floorplan document
+(section 2), at 25% utilization, because the specified 45% outline (die
+2118.30 x 1468.80 um) did not route. The outline is given below, with the
+origin at the die's lower left corner.
 
 .. table:: Outline
 
    =========================  ==============================
    Quantity                   Value
    =========================  ==============================
-   die                        2118.30 x 1468.80 um
-   die area                   3,111,359 um2
-   core                       2098.06 x 1447.04 um
+   die                        2323.46 x 1610.24 um
+   die area                   3,741,328 um2
+   core                       2303.22 x 1588.48 um
    core origin                (10.12, 10.88) um
    macro class in the LEF     BLOCK, origin (0, 0)
    =========================  ==============================
@@ -62,15 +66,17 @@ positions are those of the released abstract.
                    ``hrdata``, ``hreadyout``, ``hresp``, south to north
    =====  =======  ==============================================================
 
-The south edge carries 256 pins of 21 ports and the west edge 104 pins of 18
-ports (run spine-27). The pin shapes are 0.28 x 1.4 um on the south edge and
-1.4 x 0.3 um on the west edge, on the die boundary.
+The south edge carries 256 pins of 21 ports, from x = 1042.59 to 1280.87
+um, and the west edge 104 pins of 18 ports, from y = 20.74 to 230.86 um.
+The pin shapes are 0.28 x 1.4 um on the south edge and 1.4 x 0.3 um on the
+west edge, on the die boundary.
 
 The block uses the layers as follows. The abstract obstructs every routing
 layer over the block, so the chip routes to the pins only and does not cross
-the block. The abstract's obstruction covers the whole outline on every
-layer up to met4 (scripts/write_abstract.tcl widens the bloated box, which
-left 1.7 um open at the north edge on spine-27).
+the block. The abstract's obstruction covers the whole outline, from (0, 0)
+to (2323.46, 1610.24) um, on every layer from li1 to met5.
+scripts/write_abstract.tcl widens the bloated box to the outline, because
+the box left 1.7 um open at the north edge on run spine-27.
 
 .. table:: Layers
 
@@ -89,9 +95,9 @@ left 1.7 um open at the north edge on spine-27).
 
 The block has one supply pair, VPWR and VGND, with no power domains. Its
 supply pins are its met5 straps, which run east to west across the core
-width (x = 10.12 to 2108.18 um), VPWR and VGND alternating. The chip grid
-connects to them on met5. The SRAMs' vccd1 and vssd1 are
-joined to VPWR and VGND inside the block.
+width (x = 10.12 to 2313.34 um) in 58 pairs of VGND and VPWR, one pair
+every 27.2 um. The chip grid connects to them on met5. The SRAMs' vccd1 and
+vssd1 are joined to VPWR and VGND inside the block.
 
 The supply figures are given below.
 
@@ -101,8 +107,9 @@ The supply figures are given below.
    Figure                              Value                                Source
    ==================================  ===================================  ==========================
    supply at the signed-off corner     1.60 V (ss, 100 C)                   specification
-   static drop, worst rail (VPWR)      0.073% (1.17 mV), limit 2%           spine-27 sign-off
-   power on the bench workload         166.6 mW, of it 108.0 mW in SRAMs    spine-27 sign-off, ss,
+   static drop, worst rail (VPWR)      0.24% (3.87 mV), limit 2%            fallback-2 sign-off
+   static drop, VGND                   0.23% (3.67 mV), limit 2%            fallback-2 sign-off
+   power on the bench workload         158.1 mW, of it 107.9 mW in SRAMs    fallback-2 sign-off, ss,
                                                                             functional mode
    SRAM power assumed for the drop     9 mW per SRAM at full rate           estimate (section 11)
    ==================================  ===================================  ==========================
@@ -163,16 +170,19 @@ clock tree treats that port as a sink. Where the chip's tree balances the
 block's registers with its own by the insertion delay, the budgets' own
 reference applies instead, and each input limit is lower and each output
 limit higher by that delay. ``make check-views`` tests both models in the
-first way, and spine-27's models miss it (section 12). The insertion delay
-of run spine-27 is given below.
+first way. fallback-2's fast model meets it and its slow model misses it on
+outputs (section 12), while the sign-off, which times the ports from the
+registers' clock arrival, meets every port budget. The insertion delay of
+run fallback-2 is given below, from the clock-tree-path arcs of its two
+models.
 
-.. table:: Insertion delay of the timing models (spine-27)
+.. table:: Insertion delay of the timing models (fallback-2)
 
    =====  ================  ================
    Clock  ss_100C_1v60      ff_n40C_1v95
    =====  ================  ================
-   clk    7.43 to 13.56 ns  2.78 to 5.22 ns
-   hclk   2.62 to 3.53 ns   1.01 to 1.36 ns
+   clk    4.41 to 5.43 ns   1.67 to 2.04 ns
+   hclk   1.82 to 1.93 ns   0.70 to 0.74 ns
    =====  ================  ================
 
 5  Resets
@@ -220,9 +230,10 @@ correlation beat, line and frame ends included. With gaps a pixel leaves at
 most 21 cycles after the beat that completes its kernel, which is the later
 of the correlation and B-mode beats j + 1 (K = 3), or the line's last beat
 for the line's last pixel. Frame-start holds for the prior frame (section 7)
-and configuration loads (section 8) add to this. Run spine-27's sign-off
-bench measured 21 cycles for every pixel of the continuous workload and 20
-to 21 cycles with gaps.
+and configuration loads (section 8) add to this. The sign-off bench of run
+fallback-2 measured 21 cycles for each of the 10,240 pixels of the
+continuous workload and 20 to 21 cycles for the 960 pixels of the run with
+gaps.
 
 The scan converter pairs each color pixel with its B-mode pixel and frame
 tags by delaying them the same 21 cycles. ``m_color_tuser`` and
@@ -325,21 +336,23 @@ reset alone leaves the core running with its copy until the next COMMIT.
 
 ``test_mode`` = 1 bypasses both reset synchronizers and turns every clock
 gate on. In functional operation ``scan_en`` and ``test_mode`` are held low,
-and every ``scan_out`` then reads 0. The six chains are given below (run
-spine-27).
+and every ``scan_out`` then reads 0. The six chains of run fallback-2 are
+given below.
 
-.. table:: Scan chains (spine-27)
+.. table:: Scan chains (fallback-2)
 
    ======  =====  ==========================================================
    Chain   Flops  Clocks
    ======  =====  ==========================================================
-   0       756    the 286 ``hclk`` flops, then ``clk`` flops behind the
+   0       762    the 286 ``hclk`` flops, then ``clk`` flops behind the
                   lockup latch (``scan_in[0]`` is timed on ``hclk``)
-   1 to 3  756    ``clk``
-   4, 5    755    ``clk``
+   1 to 3  762    ``clk``
+   4, 5    761    ``clk``
    ======  =====  ==========================================================
 
-The chains hold 4,534 flops and pass 38 clock gates (spine-27). Chain 0 passes from the
+The chains hold 4,570 flops (286 on ``hclk`` and 4,284 on ``clk``), leave no
+flop unstitched and pass 43 clock gates, each with its test enable driven
+by logic. Chain 0 passes from the
 ``hclk`` flops to the ``clk`` flops once, through the lockup latch
 ``scan_lockup_hclk``, which is open while ``hclk`` is low, so the first
 ``clk`` flop takes the bit that the last ``hclk`` flop launched half a cycle
@@ -352,10 +365,11 @@ A chain is shifted as follows.
 2. Drive ``clk`` and ``hclk`` in phase from one 20 MHz tester clock.
 3. Apply ``scan_in`` within 10 ns after each rising edge, and strobe
    ``scan_out`` within the last 10 ns before the next one.
-4. Shift 756 cycles to load or unload every chain.
+4. Shift 762 cycles to load or unload every chain.
 
-The shift simulation of run spine-27's final database read 0 of 96 bits
-wrong on each chain. Only the shift mode is timed by the sign-off. Capture
+The shift simulation of run fallback-2's final database read 0 of 96 bits
+wrong on each chain, and the four-state simulation of its final netlist
+passes 10 of 10 checks. Only the shift mode is timed by the sign-off. Capture
 (``scan_en`` = 0 with ``test_mode`` = 1) has no mode of its own.
 
 10  Hand-off views
@@ -365,7 +379,9 @@ wrong on each chain. Only the shift mode is timed by the sign-off. Capture
 check-views`` checks the abstract and the timing models. The committed
 abstract and timing models in the views folder come from the release run by
 ``make release-views``, each with a first line that names that run, and the
-sign-off proves them equal to the views of a fresh ``make signoff``.
+sign-off proves them equal to the views of a fresh ``make signoff``. When
+fallback-2 was signed off, the views folder still held the release views of
+run strips-5, so its rebuilt check failed (section 12).
 
 .. table:: Hand-off views
 
@@ -398,61 +414,74 @@ These figures rest on estimates rather than on characterized views.
   with a derate of 10% instead of 5%. Every path through an SRAM, including
   the half-period read path, is timed on it.
 * Each SRAM is taken as 9 mW at full rate for the static drop.
-* The SRAMs' 108.0 mW of the workload power (run spine-27) comes from the
-  same typical view.
-* The cell count was planned at 36,000. The block has 49,796 cells at
-  synthesis and 61,703 after placement, repair and antenna diodes (run
-  spine-27).
+* The SRAMs' 107.9 mW of the workload power is the 35.9 mW of the same
+  typical view and the 9 mW per SRAM assumed above.
+* The cell count was planned at 36,000. The block has 50,283 cells at
+  synthesis and 58,155 in the final database, taps and fillers aside, after
+  placement, 566 channel buffers, the tree, repair and 2,196 antenna diodes.
 
 12  Open items
 ==============
 
-The block is not signed off. The sign-off of run strips-5 (the clean
-``make signoff`` of commit f471ba7 on the floorplan of five strips) ends
-SIGNOFF FAIL only on a pending row that no longer fails (parasitics) and is
-otherwise OPEN, with 22 checks passed. Global routing of the strips ends
-at 101,985 of overflow, because each strip routes most of its nets upright
-on met2 and met4, and detailed routing leaves shorts, so most items below
-follow from the routing. Sections 1 to 11 give figures of run spine-27
-where they name it. The open items are listed below with their figures.
+The block is not signed off. The recorded sign-off of run fallback-2 ends
+SIGNOFF FAIL with 21 checks passed. The rebuilt and goals checks fail, and
+routing, antenna, DRC, LVS, slack, clocks and electrical stay open. Every
+setup check passes (+0.16 ns at ss, +2.58 ns at tt and +3.55 ns at ff in
+the functional mode, +5.37 ns at ss in shift), and so do IR drop, power,
+port skew, parasitics, the bench, coverage, mutants, equivalence and gate
+simulation. Of the project's own checks, utilization, clocks and views fail,
+and cells, scan, four-state, pins and latency pass. The ECO stage, which
+repairs hold, slew and capacitance on the extracted block, was not run on
+fallback-2. The open and failed items are listed below with their figures.
 
 .. table:: Open items
 
    ===============================  ==============================================================
-   Item                             Figure (strips-5 unless named)
+   Item                             Figure (fallback-2)
    ===============================  ==============================================================
-   routing                          29,538 router markers and 110,359 shorts after two rounds of
-                                    detailed routing
-   antenna                          198 nets over the ratio after 3,775 diodes
-   DRC                              126,185 markers of the kit's deck (45,834 m1.2, 43,501 m2.2)
-   LVS                              1,179 shorts, 129,405 wires touching the SRAMs' met1
-   setup slack, functional          -9.99 ns at ss, -2.02 ns at tt, +0.32 ns at ff
-   hold slack                       -7.47 ns at ss, -3.51 ns at ff, on the low column's SRAM
-                                    read address behind a clk1 pin of 13.6 ns slew
-   setup slack, shift               +1.28 ns at ss (met)
-   clocks                           clk port skew 1.63 ns at ss in func (limit 0.5 ns) and in
-                                    shift (limit 1.5 ns), clock-pin slew 0.93 ns at tt (limit
-                                    0.15 ns)
-   own clock report                 clk skew 1.60 ns at ss, clock-pin slew 9.41 ns at tt at the
-                                    slot 1 SRAMs' clk1 pins; hclk passes
-   electrical                       9,775 pins over the slew limit (worst 13.6 ns), 340 over the
-                                    capacitance limit (worst 1,654 fF), 17 clock buffers with a
-                                    fanout of 27
-   four-state                       scan_out unknown after reset in the final netlist; the stitch
-                                    is fixed since, without a routed database yet
-   slow timing model                10 of 211 inputs over the setup limit (worst ``htrans[1]``,
-                                    16.41 ns against 10.40 ns) and 102 of 126 outputs over the
-                                    clock-to-output limit (worst ``m_color_tdata[1]``, 12.97 ns
-                                    against 7.10 ns); the fast model passes
+   outline goal (``die_area_um2``)  missed: 3,741,328 um2 against at most 3,111,400 um2, because
+                                    the block is built on the fallback outline at 25%
+   utilization (own check)          24.95% of the core less the SRAMs at synthesis against the
+                                    specification's 45% (73.72% of the core with the SRAMs)
+   rebuilt views                    0 of 3 views equal, because the views folder held strips-5's
+                                    release views when the sign-off ran
+   routing                          1,626 router markers after round 12 of detailed routing;
+                                    the sign-off finds 772 rule violations (422 met4 spacing, 261
+                                    met4 minimum area, 54 met4 shorts, 22 met3 spacing, 9 met1
+                                    shorts, 4 met1 spacing) and 14 shorts, most at SRAM pins along
+                                    the macro edges and the met1 ones in the spine at about
+                                    (1032, 1169) um
+   antenna                          10 nets over the ratio on met3 after 2,196 diodes (worst
+                                    ``_019798_``, 690 against 400)
+   DRC                              531 markers of the kit's deck (522 m4.1, 6 m4.2, 3 m1.2)
+   LVS                              13 shorts, no opens
+   hold slack                       -0.016 ns at ff in func and shift, on ``u_align.out_data[50]``
+                                    to the scan input of ``u_corr_slice.out_data[5]``, 12 of
+                                    10,107 endpoints, 0.059 ns in all; +0.19 ns at ss
+   clocks                           clock-pin slew 214.8 ps at tt (limit 150 ps) in func and
+                                    shift, 63 of 4,571 clock pins over (worst
+                                    ``u_estimate.g_step[1].forward[79]``); clk port skew 0.29 ns
+                                    at ss (limit 0.5 ns) passes
+   own clock report                 clock-pin slew at tt 0.592 ns on ``clk`` (440 of 6,653 tree
+                                    pins over) and 0.235 ns on ``hclk`` (21 of 396), limit 0.15
+                                    ns; clk skew 0.282 ns at ss passes
+   electrical                       450 pins over the 1.0 ns slew limit at ss (worst
+                                    ``_077620_/A``, 1.521 ns), 6 pins over the capacitance limit
+                                    at ss, five of them SRAM ``dout1`` pins (worst 34.67 fF
+                                    against 27.56 fF); fanout passes
+   slow timing model                67 of 120 timed outputs over the clock-to-output limit (worst
+                                    ``m_fwr_tdata[2]``, 7.196 ns against 5.850 ns), because each
+                                    arc holds the insertion delay; every input and the fast
+                                    model pass
    shift-mode timing model          none, so chip-level scan timing needs the netlist and SPEF
    clock gates in test mode         the bench catches 38 of 38 gates with their test enable cut,
                                     with phases that rely on the RTL's structure beyond the
                                     specification
    ===============================  ==============================================================
 
-Larger outlines probed as diagnostics route with less overflow, but none
-tried routes clean: the strips leave 56,022 at 35% and 34,595 at 30% after
-the tree (runs strips-u35b and strips-u30b), the spine 15,349 at 35% and
-6,367 at 30% at placement (runs util-35 and util-30), so the specified 45%
-outline stays the block's (Huelva-CFP color-flow post-processor: strip
-floorplan runs, section 6).
+The specified 45% outline did not route with any of the arrangements tried
+(the grid, the central spine and the strips), and the spine with channel
+buffers still overflowed at 30%, so the block is built at 25%. There the
+global route leaves 48 units of overflow after the tree and 38 after repair
+on the guides (Huelva-CFP color-flow post-processor: floorplan, sections 2
+and 9). The outline goal stays in the locked limits and is missed.

@@ -255,7 +255,8 @@ final report, GDS and views 3 minutes and the sign-off 14.
    ========================================  ====================================
    placement                                 setup -0.79 ns, SRAM read +0.23 ns
    clock tree and its repair                 setup +0.07 ns, hold +0.05 ns at ff
-   global route, repair on the guides        overflow 38, setup -0.06 ns, 2,345
+   global route, repair on the guides        overflow 48, then 38 after the
+                                             repair, setup -0.06 ns, 2,345
                                              slew and 11 capacitance faults
                                              before repair, 489 and 1 after
    antennas on the guides                    866 nets, 1,975 diodes, 15 left
@@ -287,7 +288,7 @@ The sign-off ends as below.
    Figure                                    strips-5        fallback-2
    ========================================  ==============  ==============
    outline (utilization)                     45%             25%
-   global-route overflow after the tree      101,985         38
+   global-route overflow after repair        101,985         38
    router violations left                    29,538          1,626
    shorts                                    110,359         14
    DRC markers (kit deck)                    126,185         531
@@ -309,12 +310,12 @@ held strips-5's release views, with fallback-2's. fallback-2's views were
 then copied into views/ with ``make release-views``, and ``signoff run
 signoff/cfp.toml --only rebuilt`` on fallback-2's folder passes 3 of 3.
 
-Most router violations (422 met4 spacing, 261 met4 minimum area, 54 met4
-shorts) lie on the nets of the clkbuf_8 that drives each SRAM clock pin
-(cfp_sram_clock_net), which are clock nets and so routed on met3 and met4
-only into a met4 pin at the macro edge, and the kit's deck sees them as
-522 m4.1 width markers. The met1 shorts lie at about (1032, 1169) um in
-the spine. Routing those 16 nets on the signal layers and an ECO on the
-shorted nets are the next fixes. The hold miss at ff (-16 ps on 12 scan
+The sign-off counts 772 rule violations (422 met4 spacing, 261 met4
+minimum area, 54 met4 shorts, 22 met3 spacing, 13 on met1) and 14 shorts.
+494 of the 772 name an SRAM macro: met4 wires at the SRAMs' met4 pins and
+obstructions along the macro edges, which the kit's deck sees as 522 m4.1
+width markers. Only 12 name the nets of the SRAM clock buffers. The met1
+shorts lie at about (1032, 1169) um in the spine. Pin access at the SRAMs'
+met4 pins and an ECO on the shorted nets are the next fixes. The hold miss at ff (-16 ps on 12 scan
 inputs of u_corr_slice) and the electrical and clock-slew misses are what
 the ECO stage is for, which this run did not reach.

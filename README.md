@@ -18,7 +18,7 @@ the limits left as a listed miss. Run fallback-2 (a clean `make signoff`
 of commit 92ec14f at 11 threads through global routing, then detailed
 routing and the rest restarted in the same folder with detailed routing
 bounded at round 12, the setting committed since) routes with 38 units of
-global-route overflow and meets setup in every mode and corner. Its
+global-route overflow after repair on the guides and meets setup in every mode and corner. Its
 sign-off (`signoff run signoff/cfp.toml --record`) ends SIGNOFF FAIL with
 21 checks passed: it failed on the outline goal and on the release views,
 which views/ then still held from strips-5 (both listed or fixed since),
@@ -45,13 +45,13 @@ and described in `runs/*.rst`, the fallback outline in
 | Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass, every port within budget in the sign-off's timing; the slow timing model misses 67 of 120 outputs when judged from the clock port | fallback-2 sign-off, check-views | met in sign-off, model open |
 | Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 58,019 after the tree, repair and 566 channel buffers | fallback-2 sign-off (size), global route | K set |
 | Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-2 (scripts/check_cells.py) | met |
-| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 71.65% with the SRAMs | fallback-2 (scripts/utilization.tcl) | missed (fallback) |
-| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,291 um2 | fallback-2 sign-off (goals) | missed (fallback) |
+| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 73.72% final with the SRAMs | fallback-2 (scripts/utilization.tcl) | missed (fallback) |
+| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-2 sign-off (goals) | missed (fallback) |
 | Static IR drop | 2% per rail | 0.24% (3.87 mV), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-2 sign-off (ir) | met |
 | South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order, x 1042.59 to 1280.87 um | fallback-2 (scripts/check_pins.py, check-views) | met |
 | Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-2 (tests/scan, tests/four_state) | met |
 | Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | skew passes in both modes (own report: clk 0.28 ns at ss); clock-pin slew 214.8 ps at tt on 63 of 4,571 clock pins | fallback-2 sign-off (clocks), scripts/clock_report.tcl | skew met, slew open |
-| Routing, DRC, LVS | clean | 38 global-route overflow; 1,626 router markers, 14 shorts; 531 DRC markers (522 m4.1 at SRAM pins); 13 LVS shorts; 10 antenna nets | fallback-2 sign-off | open |
+| Routing, DRC, LVS | clean | global-route overflow 48 after the tree, 38 after repair on the guides; 1,626 router markers, 14 shorts; 531 DRC markers (522 m4.1 at SRAM pins); 13 LVS shorts; 10 antenna nets | fallback-2 sign-off | open |
 | Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; failed goals and rebuilt (views since replaced, rebuilt passes alone); open routing, antenna, drc, lvs, slack, clocks, electrical | fallback-2 | open |
 | Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches; 38 of 38 clock-gate test-enable cuts caught | fallback-2 sign-off | met |
 | Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-2; abstract and both Liberty files in views/ | fallback-2 | written, not signed off |
@@ -65,15 +65,14 @@ and described in `runs/*.rst`, the fallback outline in
   utilization are listed as missed. No outline between 25% and 30% was
   tried.
 * Routing, DRC and LVS. Detailed routing stops at about 1,600 violations
-  after round 12 and one antenna round. Most lie at the SRAM clock pins,
-  whose own clkbuf_8 nets are routed on the clock layers (met3 and met4)
-  into a met4 pin at the macro edge (the DRC's 522 m4.1 markers), and 13
-  shorts on met1 lie in one spot of the spine. Routing the SRAM clock nets
-  on the signal layers, and a detailed-route ECO of the shorted nets, are
-  the next steps.
+  after round 12 and one antenna round. Of the sign-off's 772 rule
+  violations 494 name an SRAM macro, at the met4 pins and obstructions
+  along the macro edges (the DRC's 522 m4.1 markers), and the met1 shorts
+  lie in one spot of the spine. Pin access at the SRAMs' met4 pins and a
+  detailed-route ECO of the shorted nets are the next steps.
 * Hold at ff misses by 16 ps on 12 scan inputs, clock-pin slew at tt is
   214.8 ps on 63 pins, 450 pins exceed the 1.0 ns slew limit at ss, and
-  6 SRAM outputs drive more than their capacitance limit. The ECO stage
+  6 pins (five of them SRAM outputs) drive more than their capacitance limit. The ECO stage
   written for them (flow/eco.tcl: extraction per corner, repair,
   incremental legalisation, global and detailed routing) was run on
   strips-5's database up to its global route only.
