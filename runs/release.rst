@@ -9,6 +9,72 @@ Huelva-CFP color-flow post-processor: release run
 1  Run
 ======
 
+The release database is that of run fallback-2: ``make signoff`` in a
+fresh clone of commit 92ec14f at 11 threads through global routing, with
+the stages from detailed routing on run again in the same folder with
+detailed routing bounded at round 12 (runs fallback, section 6). It is not
+a single clean ``make signoff`` of the release commit, which would take
+about two and a half hours. Its views were copied into views/ with ``make
+release-views RELEASE_RUN=fallback-2 RELEASE_COMMIT=92ec14f
+RELEASE_UNCHECKED=1``, because the slow timing model fails the project's
+view check on output budgets. The release bars were then run from commit
+47e7ea4 on that database:
+
+::
+
+   signoff run signoff/cfp.toml -D flow=/work/run2/build/flow --release -j 11
+
+2  Verdict
+==========
+
+The last line of the run:
+
+::
+
+   SIGNOFF FAIL cfp (not signed off): 23 passed; failed: routing, antenna,
+   drc, lvs, slack, clocks, electrical, goals; not applicable: frozen,
+   levels, faults
+
+Under --release nothing may stay open, so the eight items of
+signoff/pending that the sign-off judges fail. The rebuilt check passes
+with fallback-2's views in views/, and the record check passes all 16
+figures against runs/signoff.csv. The block is not signed off, and the
+release goes out from this database with those misses listed.
+
+.. table:: Failed checks of the release run
+
+   ============  ========  ==================================================
+   Check         Result    Figure
+   ============  ========  ==================================================
+   goals         1 of 2    die_area_um2 3,741,328 um2 against 3,111,400
+   routing       4 of 11   772 rule violations and 14 shorts
+   antenna       0 of 1    10 nets, worst ratio 690 against 400
+   drc           3 of 6    531 markers, 522 of them m4.1
+   lvs           9 of 10   13 shorts
+   slack         46 of 48  hold -0.016 ns at ff in func and shift
+   clocks        14 of 16  clock-pin slew 214.8 ps at tt in func and shift
+   electrical    11 of 19  450 slew and 6 capacitance violations at ss
+   ============  ========  ==================================================
+
+3  README comparison
+====================
+
+The README's table was compared with these figures and with the recorded
+sign-off of fallback-2 (runs/signoff.csv), and gives the same values.
+views/ holds cfp_top.lef, cfp_top_slow.lib and cfp_top_fast.lib, each
+headed as made by ``make views`` of run fallback-2 at commit 92ec14f. The
+GDS, netlist, SPEF at both corners, SDC, pin file and approved-cell script
+of the same run are written by ``make views`` and not committed. The
+project's own checks of fallback-2's final database passed for cells,
+scan, four-state, pins and latency, and failed for utilization (against
+45%), the clock report and the view check, each listed in signoff/pending.
+
+4  Earlier release run (strips-5)
+=================================
+
+4.1  Run
+--------
+
 The release database is that of run strips-5: ``make signoff`` in a fresh
 clone of commit f471ba7 at 12 threads (runs strips, section 8). Its views
 were copied into views/ with ``make release-views RELEASE_RUN=strips-5
@@ -20,8 +86,8 @@ run from commit cd230d1 on that database:
 
    signoff run signoff/cfp.toml -D flow=/work/release3/build/flow --release -j 10
 
-2  Verdict
-==========
+4.2  Verdict
+------------
 
 The last line of the run:
 
@@ -65,10 +131,10 @@ out from this database with those misses listed.
 The README's table was compared with these figures and with the recorded
 sign-off of the same database (runs/signoff.csv); they agree.
 
-3  Views
-========
+4.3  Views
+----------
 
-.. table:: Release views (views/)
+.. table:: Release views of strips-5 (views/ before commit 47e7ea4)
 
    ===================  ============================================================
    File                 Header
