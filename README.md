@@ -52,7 +52,7 @@ and described in `runs/*.rst`, the fallback outline in
 | Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-2 (tests/scan, tests/four_state) | met |
 | Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | skew passes in both modes (own report: clk 0.28 ns at ss); clock-pin slew 214.8 ps at tt on 63 of 4,571 clock pins | fallback-2 sign-off (clocks), scripts/clock_report.tcl | skew met, slew open |
 | Routing, DRC, LVS | clean | global-route overflow 48 after the tree, 38 after repair on the guides; 1,626 router markers, 14 shorts; 531 DRC markers (522 m4.1 at SRAM pins); 13 LVS shorts; 10 antenna nets | fallback-2 sign-off | open |
-| Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; failed goals and rebuilt (views since replaced, rebuilt passes alone); open routing, antenna, drc, lvs, slack, clocks, electrical | fallback-2 | open |
+| Sign-off in both modes at both corners | SIGNOFF PASS | recorded run: SIGNOFF FAIL, 21 passed; failed goals and rebuilt (views since replaced); open routing, antenna, drc, lvs, slack, clocks, electrical; release run (`--release`, commit 47e7ea4): SIGNOFF FAIL, 23 passed, rebuilt and record pass, the 8 listed items fail (runs/release.rst) | fallback-2 | open |
 | Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches; 38 of 38 clock-gate test-enable cuts caught | fallback-2 sign-off | met |
 | Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-2; abstract and both Liberty files in views/ | fallback-2 | written, not signed off |
 
