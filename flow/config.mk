@@ -134,7 +134,11 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_report.tcl
 # budgets of the SDC with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+# Hold repair works 0.07 ns inside: at 0.05 ns run fallback-3 missed hold
+# by 1 ps at ff on one endpoint of the extracted block; 0.10 ns with 40%
+# slew and capacitance margins (fallback-4) met it but grew the block by
+# 1,500 cells and routed worse.
+export HOLD_SLACK_MARGIN      = 0.07
 export SETUP_SLACK_MARGIN     = 0.05
 # Slew and capacitance repair aims 20% inside the limits: on fallback-2's
 # extracted block 450 pins were over the 1.0 ns slew limit at the slow
@@ -157,12 +161,15 @@ export CFP_GRT_REPAIR_DESIGN ?= 1
 export CFP_GRT_REPAIR_TIMING ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 
-# Detailed routing on the guides of the fallback outline falls to about
+# Detailed routing on the guides of the fallback outline fell to about
 # 1,000 violations by round 11 and then by 2% a round, most of them at the
-# SRAMs' met4 pins (runs fallback-1 and fallback-2), so it stops after
-# round 12 instead of 64. Antennas are repaired on the guides and once
-# more after it.
-export DETAILED_ROUTE_END_ITERATION ?= 12
+# SRAMs' met4 pins (runs fallback-1 to fallback-3), so it stopped after
+# round 12 instead of 64. With the pins reached along their centre lines
+# (flow/sram_pin_access.tcl, the macros' x positions) the same nets route
+# without a fault at the pins (runs fallback, section 10), and the bound
+# is 20 rounds, each of the two passes (before and after the antenna
+# repair). Antennas are repaired on the guides and once more after it.
+export DETAILED_ROUTE_END_ITERATION ?= 20
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 export SKIP_REPORT_METRICS  ?= 0

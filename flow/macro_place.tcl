@@ -65,15 +65,33 @@ proc snap_x { x } {
   return [expr {$site_w * round($x / $site_w)}]
 }
 
-# A turned macro's west edge on a multiple of the met4 pitch (0.92 um, two
-# sites), so that both long sides' met4 pins, 0.00 and 415.48 um from it,
-# hold a met4 track with its via3 pad wholly on the pin. On the 0.46 um
-# snap the prefetch and write-back columns sat half a pitch off, and the
-# pads hung over the pins' ends (scripts/macro_pin_tracks.tcl).
+# A turned macro's long sides at the same depth to the via sites. The
+# router tries a via3 on a pin at every met4 track and midway between two
+# (a 0.46 um grid), and it takes one whose met3 pad comes within the met3
+# spacing of the abstract's met3 obstruction, 0.62 um inside the edge,
+# without counting that spacing (a pad over the obstruction it does see).
+# A via at most 0.13 um inside the edge keeps the spacing, and one over
+# 0.43 um inside meets the obstruction and is not taken. The macro is
+# 416.54 um wide, 0.24 um over a multiple of 0.46 um, so a west edge 0.34
+# um past the grid puts the nearest site 0.12 um inside both edges and the
+# next one 0.58 um inside. Run fallback-3's snap to the 0.92 um pitch left
+# the first site 0.24 um inside the pin side of the R90 columns, where
+# its met3 pad came 0.19 um from the obstruction (runs fallback, section
+# 10; scripts/macro_pin_tracks.tcl).
 proc snap_turned_x { x } {
-  global site_w
-  set pitch [expr {2 * $site_w}]
-  return [expr {$pitch * round($x / $pitch)}]
+  global sram_h
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer met4]]
+  lassign [$grid getGridPatternX 0] origin count step
+  # all in database units
+  set half   [expr {$step / 2}]
+  set origin [expr {$origin % $half}]
+  set rest   [expr {round($sram_h * $dbu) % $half}]
+  set offset [expr {($origin + ($step - $rest) / 2) % $half}]
+  set x      [expr {round($x * $dbu)}]
+  set x      [expr {$origin + $offset + $half * round(($x - $origin - $offset) / double($half))}]
+  return [expr {$x / double($dbu)}]
 }
 
 # Lower edge of a macro of height h whose top edge is put on the tile rule

@@ -16,6 +16,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# met4 obstructions beside the SRAMs' long-side pins, so that the router
+# reaches each pin along its centre line (flow/sram_pin_access.tcl)
+source $::env(CFP_FLOW_DIR)/sram_pin_access.tcl
+
 # Clock trunks without the tree's double-spacing rule
 # With the rule, global routing of the congested spine restarted its
 # overflow rounds each time it dropped the rule from a few more trunks

@@ -209,6 +209,24 @@ status=$?
     "$scratch/floorplan_shifted.log"
 result $? "check_floorplan.tcl rejects a write-back SRAM whose met4 pins lie between met3 tracks"
 
+# A write-back SRAM moved east by 0.12 um, to run fallback-3's column: the
+# first via site on its long sides' met4 pins lies 0.24 um inside the edge,
+# where the via's met3 pad comes within spacing of the abstract's met3
+# obstruction
+printf '%s\n' "read_db $placed" \
+  'foreach inst [[ord::get_db_block] getInsts] {' \
+  '  if { [string match u_writeback.u_ram_high* [$inst getName]] } {' \
+  '    lassign [$inst getLocation] x y ; $inst setPlacementStatus PLACED ; $inst setLocation [expr {$x + 120}] $y ; break' \
+  '  }' \
+  '}' "write_db $scratch/nudged.odb" > "$scratch/nudge_macro.tcl"
+openroad -no_init -no_splash -exit "$scratch/nudge_macro.tcl" > "$scratch/nudge_macro.log" 2>&1
+floorplan_env "$scratch/nudged.odb" > "$scratch/floorplan_nudged.log" 2>&1
+status=$?
+[ $status -eq 1 ] &&
+  grep -q "MISS  u_writeback.u_ram_high.u_macro/[a-z0-9]*\[[0-9]*\] (met4 at [0-9.]*, [0-9.]*): via site 0.240 um inside the edge" \
+    "$scratch/floorplan_nudged.log"
+result $? "check_floorplan.tcl rejects a write-back SRAM whose via sites lie within spacing of its met3 obstruction"
+
 # Stage logs: a DRT-1231 of the ECO stage is handled only where the stage
 # routed that pin's net again (FLW-0961)
 mkdir -p "$scratch/logs/handled" "$scratch/logs/unhandled"
