@@ -111,9 +111,9 @@ is staged. The table gives each column.
 flow/macro_place.tcl finds each SRAM by its instance path, places the
 columns from the channel widths of section 4 and fixes them. The rows are
 set so that each SRAM's lower supply bars lie on a met5 strap pair
-(section 7), which puts them at y = 131.39 and 892.99 um, and the x
-positions lie on the met4 pitch (0.92 um, two sites), at 46.00, 498.64,
-1384.60 and 1849.20 um.
+(section 7), which puts them at y = 131.39 and 892.99 um. The x positions
+lie 0.34 um past the 0.46 um grid of met4 tracks and midpoints (next
+section), at 46.34, 498.52, 1384.48 and 1848.62 um (run fallback-5).
 
 SRAM pins and the routing tracks
 --------------------------------
@@ -121,22 +121,55 @@ SRAM pins and the routing tracks
 The SRAMs' signal pins are 0.38 by 1.06 um rectangles: on the long sides
 met4 pins, which a turned macro lays east to west, and on the short sides
 met3 pins. The router reaches a turned macro's met4 pin with a via3 from a
-met3 wire, and the via3's met4 pad (0.33 um square) lies wholly on the pin
-only where a met3 track (0.34 um from the die edge, 0.68 um pitch) runs
-through the pin's centre and a met4 track (0.46 um, 0.92 um pitch) crosses
-the pin at least 0.165 um from its ends. On run fallback-2 (rows at 131.05
-and 892.65 um, x on the 0.46 um grid) every met4 pin centre lay midway
-between two met3 tracks: the pads met the pins by 15 nm, and the router
-and the kit's deck counted about 500 met4 width, area and spacing faults
-along the macro edges (848 of the 968 pins off). The met5 lattice offset
-of 13.94 um (section 7) moves the rows by 0.34 um, which puts every met4
-pin centre on a met3 track (the pins lie every 0.68 um from the macro's
-edge), and the columns on the met4 pitch give each pin a met4 track 0.46
-um (west sides) or 0.82 um (east sides) from its outer end.
-scripts/macro_pin_tracks.tcl checks the rule for every SRAM signal pin;
+met3 wire, which needs a met3 track (0.34 um from the die edge, 0.68 um
+pitch) through the pin's centre. On run fallback-2 (rows at 131.05 and
+892.65 um) every met4 pin centre lay midway between two met3 tracks, and
+the router and the kit's deck counted about 500 met4 width, area and
+spacing faults along the macro edges (848 of the 968 pins off). The met5
+lattice offset of 13.94 um (section 7) moves the rows by 0.34 um, which
+puts every met4 pin centre on a met3 track (the pins lie every 0.68 um
+from the macro's edge).
+
+That halved the faults at the pins but left about 500 (run fallback-3).
+The cause lies in the abstract and in the router's pin access. The
+abstract's met3 obstruction runs along every long side 0.62 um inside the
+edge, and its met4 obstructions lie between the pins from the same depth.
+The router tries a via3 on a macro pin at every met4 track and midway
+between two, a grid of 0.46 um, and takes a site whose met3 pad (0.38 um
+across) comes within the 0.30 um met3 spacing of the obstruction as long
+as it does not overlap it. A via site is therefore legal only up to 0.13
+um inside the edge, not taken beyond 0.43 um, and a trap between. With the
+columns on the 0.92 um pitch (fallback-3) the first site lay 0.46 um
+inside the west edge of an MXR90 macro and 0.24 um inside its east edge
+(the macro is 416.54 um wide, 0.24 um over a multiple of 0.46 um), and the
+same 0.24 um inside the east (pin) side of an R90 macro. The router put
+vias on the traps of those sides, and on the other sides, where no via
+site was legal, it ran a met4 wire along the edge, half off the pin.
+
+Two changes remove both (runs fallback, section 10):
+
+- Each turned macro lies 0.34 um past the 0.46 um grid, so that the
+  first via site lies 0.12 um inside both long sides (its met3 pad 0.31
+  um from the obstruction) and the next one 0.58 um inside (over it).
+- flow/sram_pin_access.tcl puts a met4 obstruction along each long side,
+  from 0.20 um outside the edge to 0.62 um inside it, with a gap 0.35 um
+  beyond the sides of every connected pin, so that no met4 wire runs
+  along the edge and each pin is reached on its centre line. The
+  obstructions hold for routing only; the GDS and the kit's decks do not
+  see them.
+
+Routing only the 712 SRAM nets on fallback-3's guides (flow/
+pin_access_probe.tcl, four rounds) left 613 faults at the pins with
+fallback-3's positions and no obstruction, 185 with the new positions
+alone, 508 with the obstructions alone, and none with both.
+scripts/macro_pin_tracks.tcl checks the rule for every SRAM signal pin
+(met3 track through the centre; every via site legal or over the
+obstruction, one legal; the obstruction's depth read from the abstract);
 the flow's floorplan check (flow/floorplan_check.tcl) and the CI floorplan
-check (scripts/check_floorplan.tcl) fail on a pin off its tracks, and a
-test moves one write-back SRAM up by 0.34 um and sees the check fail.
+check (scripts/check_floorplan.tcl) fail on a pin that misses it. Tests
+move one write-back SRAM up by 0.34 um (pins between met3 tracks) and
+another east by 0.12 um (fallback-3's column, via sites 0.24 um inside the
+edge) and see the check fail.
 
 4  Spine and channels
 =====================

@@ -503,3 +503,64 @@ and record on fallback-3's views and record); it was not recorded.
    DRC markers (kit deck)                    496             538
    LVS shorts                                10              19
    ========================================  ==============  ==============
+
+10  SRAM pin access probes
+==========================
+
+The faults left at the SRAM pins by fallback-3 were traced on its own
+database with flow/pin_access_probe.tcl: the 712 signal nets on SRAM pins
+are kept, every other signal net is deleted (the cells stay), and four
+rounds of detailed routing run on fallback-3's guides at two to four
+threads, about two minutes each. Moving the macros after global routing
+leaves them off the straps and the cells beside them, so a probe counts
+those faults too; with the 0.12 um moves there were none.
+
+The routed probes show two ways to a fault. On the MXR90 macros' west
+(pin) sides no via site is legal, and the router runs a met4 wire along
+the edge from a via two met3 tracks away (net5597 at slot 0 high din0[5]:
+via at 498.64, 273.70 um, met4 up to the pin's centre at 275.06 um), which
+gives the met4 minimum-area (NS Metal) faults. On the R90 macros' east
+(pin) sides and the MXR90 macros' east sides the first via site lies 0.24
+um inside the edge: the router puts the via3 there (net5725 at slot 1 low:
+462.30, 978.86 um, 0.24 um inside the edge at 462.54 um) or runs met4
+along that track, and the met3 pad comes 0.19 um from the abstract's
+met3 obstruction 0.62 um inside (met3 spacing, 0.30 um). The rule behind
+both is in the floorplan document, section 3.
+
+.. table:: Pin access probes on fallback-3's guides (router faults after round 4)
+
+   =====  =========  ===========  ======  ======================================
+   Probe  SRAM move  Obstruction  Faults  Where
+   =====  =========  ===========  ======  ======================================
+   a      none       none         613     243 met4 area (west sides), 213 met4
+                                          spacing, 113 met3 spacing, 43 shorts
+   m1     none       met4 and     1,003   487 via3 cut shorts through the via3
+                     via3                 obstruction, 448 met3 spacing
+   b      none       met4         508     448 met3 spacing, 47 met3 shorts
+                                          (vias 0.24 um inside the edge)
+   c      -0.35 um   none         809     met4 spacing and shorts, met3
+                                          spacing
+   d      -0.35 um   met4         1,073   met3 shorts and spacing
+   e      +0.36 um   met4         630     sites 0.14 um inside: 328 met3
+                                          spacing, 243 met3 shorts
+   f      -0.18 um   met4         488     sites 0.18 um inside: 476 met3
+                                          spacing
+   h      -0.12 um   none         185     178 met4 spacing along the edges
+   g      -0.12 um   met4         0
+   i      -0.13 um   met4         0
+   j      -0.11 um   met4         0
+   =====  =========  ===========  ======  ======================================
+
+The router's pin access does not see a via3 obstruction (probe m1) and
+takes via sites whose met3 pad lies within spacing of the abstract's
+obstruction without meeting it (probes b, e, f). Probe g's via sites lie
+0.12 um inside both long sides (0.34 um past the 0.46 um grid), and the
+router reaches every pin with a via3 there and a met3 wire on the pin's
+centre line; the met4 obstructions stop the wires along the edges (probe
+h). flow/macro_place.tcl now places the turned columns 0.34 um past the
+grid, flow/pre_global_route.tcl adds the obstructions
+(flow/sram_pin_access.tcl, 600 obstructions with gaps at 592 connected
+pins) and scripts/macro_pin_tracks.tcl checks the via sites (commit
+e2333ec). The probe rerun from the committed script (probe g at three
+threads) ended with no fault again. Run fallback-5 is the first flow run
+with it.
