@@ -163,13 +163,15 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 
 # Detailed routing on the guides of the fallback outline fell to about
 # 1,000 violations by round 11 and then by 2% a round, most of them at the
-# SRAMs' met4 pins (runs fallback-1 to fallback-3), so it stopped after
+# SRAMs' met4 pins (runs fallback-1 to fallback-3), so it stops after
 # round 12 instead of 64. With the pins reached along their centre lines
-# (flow/sram_pin_access.tcl, the macros' x positions) the same nets route
-# without a fault at the pins (runs fallback, section 10), and the bound
-# is 20 rounds, each of the two passes (before and after the antenna
-# repair). Antennas are repaired on the guides and once more after it.
-export DETAILED_ROUTE_END_ITERATION ?= 20
+# (flow/sram_pin_access.tcl, the macros' x positions) fallback-5 ran to 20
+# rounds: 242 violations after round 12, 161 after 15 and 16, 571 after
+# 17, 193 after 18, nearly all met1 faults in two spots of the spine,
+# while each round from 13 on spent 5 to over 20 minutes on one worker in
+# those spots. Rounds after 12 gain little for their time, so the bound is
+# 12 again. Antennas are repaired on the guides and once more after it.
+export DETAILED_ROUTE_END_ITERATION ?= 12
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 export SKIP_REPORT_METRICS  ?= 0
