@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set keep [$net getName] 1
     }
   }

@@ -14,7 +14,8 @@
 # that way and leaves the stub or a via3 on the pin's edge: it runs from
 # CFP_PIN_KEEPOUT_OUT outside the edge to the depth of the abstract's
 # obstructions inside it (CFP_PIN_KEEPOUT_IN), with a gap at every
-# connected pin of CFP_PIN_KEEPOUT_GAP beyond the pin's sides (the met4
+# connected signal or clock pin (clk1 lies on the read side) of
+# CFP_PIN_KEEPOUT_GAP beyond the pin's sides (the met4
 # spacing of 0.30 um and more, so that a 0.3 um stub or a 0.33 um via pad
 # on the pin's centre line keeps clear of it). The macros' x positions
 # (flow/macro_place.tcl) keep the router's via sites on the pins clear of
@@ -62,7 +63,7 @@ foreach inst [$cfp_pka_block getInsts] {
   set edges [dict create W {} E {}]
   foreach it [$inst getITerms] {
     set mt [$it getMTerm]
-    if { [$mt getSigType] ne "SIGNAL" } { continue }
+    if { [$mt getSigType] ni {SIGNAL CLOCK} } { continue }
     set net [$it getNet]
     if { $net eq "NULL" } { continue }
     foreach mp [$mt getMPins] {

@@ -135,7 +135,7 @@ proc cfp_macro_pin_misses { block } {
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if { [$mterm getSigType] ne "SIGNAL" } {
+      if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
         continue
       }
       set layers {}
