@@ -153,7 +153,8 @@ Two changes remove both (runs fallback, section 10):
   um from the obstruction) and the next one 0.58 um inside (over it).
 - flow/sram_pin_access.tcl puts a met4 obstruction along each long side,
   from 0.20 um outside the edge to 0.62 um inside it, with a gap 0.35 um
-  beyond the sides of every connected pin, so that no met4 wire runs
+  beyond the sides of every connected signal and clock pin (clk1 lies
+  on the read side), so that no met4 wire runs
   along the edge and each pin is reached on its centre line. The
   obstructions hold for routing only; the GDS and the kit's decks do not
   see them.
@@ -162,8 +163,8 @@ Routing only the 712 SRAM nets on fallback-3's guides (flow/
 pin_access_probe.tcl, four rounds) left 613 faults at the pins with
 fallback-3's positions and no obstruction, 185 with the new positions
 alone, 508 with the obstructions alone, and none with both.
-scripts/macro_pin_tracks.tcl checks the rule for every SRAM signal pin
-(met3 track through the centre; every via site legal or over the
+scripts/macro_pin_tracks.tcl checks the rule for every SRAM signal and
+clock pin, 984 of them (met3 track through the centre; every via site legal or over the
 obstruction, one legal; the obstruction's depth read from the abstract);
 the flow's floorplan check (flow/floorplan_check.tcl) and the CI floorplan
 check (scripts/check_floorplan.tcl) fail on a pin that misses it. Tests

@@ -564,3 +564,56 @@ pins) and scripts/macro_pin_tracks.tcl checks the via sites (commit
 e2333ec). The probe rerun from the committed script (probe g at three
 threads) ended with no fault again. Run fallback-5 is the first flow run
 with it.
+
+11  First flow runs with the pin access (fallback-5 to fallback-7)
+==================================================================
+
+fallback-5 is ``make signoff`` at 12 threads in a fresh clone of commit
+e2333ec: fallback-3's flow with the turned columns 0.34 um past the via-
+site grid, the met4 obstructions of flow/sram_pin_access.tcl, a hold
+margin of 0.07 ns (for fallback-3's 1 ps miss at ff) and detailed routing
+bounded at 20 rounds. The floorplan check found the 968 SRAM signal pins
+on their tracks with no via site in the trap. The hold margin doubled the
+hold buffers after the tree (445 against 227), and global route ended
+with 37 units of overflow after repair (50 on fallback-3) and setup at
+-0.127 ns at ss (+0.012 ns on fallback-3).
+
+.. table:: Detailed routing, fallback-3 and fallback-5 (violations after each round)
+
+   =====  ==========  ==========
+   Round  fallback-3  fallback-5
+   =====  ==========  ==========
+   0      45,411      44,283
+   3      10,240      9,733
+   5      2,498       2,046
+   9      1,115       657
+   10     813         383
+   12     687         242
+   15                 161
+   16                 161
+   17                 571
+   18                 193
+   =====  ==========  ==========
+
+At round 10 only 33 of fallback-5's 383 faults lay at the SRAMs (612 of
+813 on fallback-3), and the 8 clk1 pins, which the obstructions covered
+because they gave gaps to signal pins only, and a few pins reached from a
+via off the pin's centre line, account for most of them. The rest are
+met1 shorts and spacing faults in two spots of the spine, about 1,100 to
+1,200 um by 1,050 to 1,150 um and about 1,225 by 320 um, among rows of
+abutting nand2_1, nor2_1 and inv_1 cells around a cluster of repair
+buffers (load_slew and wire buffers driving the same select nets). From
+round 13 on each round spent 5 to over 20 minutes on one worker in those
+spots while the other threads idled, and round 19 was still in its last
+tenth after more than 30 minutes, so the run was stopped there. The clock
+pins now get their gaps (commit a0acec7) and the bound is 12 rounds again
+(commit a5aec5b).
+
+fallback-6 tried one site of placement padding on either side of every
+cell (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT and CELL_PAD_IN_SITES_DETAIL_
+PLACEMENT at 1 on fallback-5's flow, 8 threads), against the pin density
+of those spots. Placement density rose from 0.5635 to 0.7535, global-route
+wirelength from 3.19 to 3.68 m, the slew faults after repair from 432 to
+547, and setup at ss fell to -7.237 ns at global route
+(u_axial.g_component[1].stage1_sum[1][19]). The run was stopped in
+detailed routing and the padding was not taken.

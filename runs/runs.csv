@@ -46,7 +46,7 @@ strips-3,strips,global route after tree (probe),-7.589,-3591.608,3.758,-0.764,0.
 strips-u35,strips,global route after tree (probe),-12.993,,,-1.394,,70425,,408358,55158,"strips-3 flow (pipeline enable in S4) at a 35% outline, core 2173.04 x 1498.72 um, diagnostic for the fallback of plan section 8; after the tree -0.172 ns; placement density 0.80 (runs strips, section 5)"
 strips-u30,strips,global route after tree (probe),-12.843,,,-2.546,,51387,,408778,55278,"as strips-u35 at a 30% outline, core 2228.24 x 1536.80 um; after the tree -4.034 ns; the strips packed to 80% around the row channels and empty at both ends (runs/congestion_strips_u30.png)"
 strips-4,strips,global route after tree (probe),-6.764,,,-0.526,,97288,,413444,55374,"committed strips flow at 45% (commit f471ba7): density from the fullest strip (0.715), enable in S2, counters in S0; placed -4.831 ns, after the tree -1.974 ns; met2 114.9% used, 54,225 of the overflow on met2 (runs strips, section 6)"
-strips-u35b,strips,global route after tree (probe),-10.871,,,-0.869,,56022,,414234,55444,"strips-4 flow at the 35% outline (density 0.601); after the tree -0.376 ns; diagnostic for plan section 8"
+strips-u35b,strips,global route after tree (probe),-10.871,,,-0.869,,56022,,414234,55444,strips-4 flow at the 35% outline (density 0.601); after the tree -0.376 ns; diagnostic for plan section 8
 strips-u30b,strips,global route after tree (probe),-12.190,,,-4.417,,34595,,414960,55564,"strips-4 flow at the 30% outline (density 0.539); after the tree -2.327 ns; diagnostic for plan section 8; met2 79% used, still 16,395 over on met2"
 strips-5,strips,"final (GDS, full sign-off)",-9.989,-4902,0.316,-7.468,,101985,126185,426682,59656,"clean make signoff at commit f471ba7, 12 threads, 1 h 41 min to the views; global route 101,985 overflow, 3,775 diodes, two rounds of detailed routing (576,076 markers); sign-off with --record from the next commit: FAIL only on the stale parasitics row, else OPEN, 22 passed; hold is the slow corner's, the fast corner's -3.510; drc is the kit deck's marker count (runs strips, section 8)"
 strips-6,strips,placement (scan check),,,,,,,,,,"strips flow with the scan_out stitch fix, placed at 12 threads from the strips-2 synthesis: shift simulation passes through six chains of 761 to 762 flops and the four-state check 10 of 10 on the stitched placement (runs strips, section 8)"
@@ -60,3 +60,5 @@ fallback-1,spine,detailed route (stopped),-11.128,-530.868,3.735,0.003,0.515,96,
 fallback-2,spine,"final (GDS, full sign-off)",0.162,0.000,,-0.016,0.164,38,531,420840,58019,"make signoff at 11 threads in a fresh clone of commit 92ec14f to global route; detailed routing restarted in the same folder bounded at round 12 with one antenna round (1,626 violations, 14 shorts), then final, views, sign-off with --record: SIGNOFF FAIL, 21 passed, failed goals and rebuilt, open routing, antenna, drc, lvs, slack, clocks, electrical; setup and hold are the sign-off's worst over all corners (hold at ff); sram read slack at global route; drc is the kit deck's marker count (runs fallback, section 6)"
 fallback-3,spine,"final (GDS, full sign-off)",0.300,0.000,3.598,-0.001,0.103,50,496,436630,59152,"make signoff at 10 threads in a fresh clone of commit 627a37c (SRAM pins on the tracks, far clock sinks split, 20% repair margins), the ECO stage switched off before routing ended (commit a4cbbf4); detailed routing bounded at round 12 with one antenna round (1,322 violations); sign-off 581 rule violations, 12 shorts, 10 LVS shorts, 9 antenna nets, clock-pin slew 136.19 ps at tt; SIGNOFF FAIL, 21 passed, failed clocks (stale pending row), rebuilt and record, recorded again from commit ba7c89e; setup and hold are the sign-off's worst over all corners (hold at ff); sram read slack at global route; drc is the kit deck's marker count (runs fallback, section 8)"
 fallback-4,spine,"final (GDS, sign-off not recorded)",-0.131,-0.743,3.567,0.086,0.041,39,,460887,59961,"make signoff at 10 threads in a fresh clone of commit 0e90d2a (hold margin 0.10 ns, slew and capacitance margins 40%); setup and hold at global route; detailed routing 742 violations after round 12, 1,539 after the antenna round, 12 antenna nets; sign-off: setup +0.227 ns, hold +0.051 ns, 23 slew and 0 capacitance faults, 735 rule violations and 41 shorts, 538 DRC markers, 19 LVS shorts; setup and hold columns are at global route; margins taken back in commit ec51ed2 (runs fallback, section 9)"
+fallback-5,spine,global route,-0.127,-0.656,3.487,0.059,-0.049,37,,439034,59355,"make signoff at 12 threads in a fresh clone of commit e2333ec (turned SRAMs 0.34 um past the 0.46 um via-site grid, met4 obstructions beside the long-side pins, hold margin 0.07 ns, detailed routing bound 20 rounds); figures at global route; detailed routing 44,283 violations after round 0, 657 after round 9, 383 after 10, 242 after 12, 161 after 15 and 16, 571 after 17, 193 after 18, then stopped in round 19 after more than 30 minutes on one worker; at round 10, 33 faults at the SRAMs (612 on fallback-3), the rest met1 faults in two spots of the spine; the 8 clk1 pins lay under the obstructions (no gap for clock pins) (runs fallback, section 11)"
+fallback-6,spine,global route,-7.237,-95.197,3.526,0.022,0.088,68,,447243,60311,"fallback-5's flow with one site of placement padding on either side of every cell (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT and _DETAIL_PLACEMENT 1), make signoff at 8 threads; placement density 0.7535 against 0.5635; global-route wirelength 3.68 against 3.19 m, 547 slew faults after repair; setup -7.237 ns at global route (u_axial.g_component[1].stage1_sum[1][19]); stopped in detailed routing (runs fallback, section 11)"
