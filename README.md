@@ -7,62 +7,65 @@ autocorrelator, smooths them axially, laterally and across frames, and sends a
 converter at one pixel per 80 MHz cycle. It is built on sky130hd with the fab's
 approved cell list and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Cells and SRAMs of the final database of run fallback-3](runs/final_fallback3.png)
+![Cells and SRAMs of the final database of run fallback-7](runs/final_fallback7.png)
 
 **Status: not signed off.** No arrangement of the macros routed at the
 specified 45% outline (a grid, a central spine and five placement strips,
 with 378,410, 61,757 and 101,985 units of global-route overflow), so the
 block is built on the fallback outline of the plan's floorplan section: the
 spine at 25% utilization, die 2323.46 x 1610.24 um, with the outline goal of
-the limits left as a listed miss. Run fallback-3 (`make signoff` of commit
-627a37c at 10 threads, in a fresh clone, 144 minutes to the own checks)
-meets setup in every mode and corner (+0.30 ns at ss) and the clock
-limits (clock-pin slew 136.19 ps at tt), and misses hold at ff by 1 ps on
-one endpoint. Its recorded sign-off (`signoff run signoff/cfp.toml
---record` on that database from commit ba7c89e) ends SIGNOFF OPEN with
-23 checks passed, clocks and rebuilt among them, and leaves routing,
-antenna, DRC, LVS, slack, electrical and the outline goal open.
-Routing keeps 581 rule violations and 12 shorts, most at the SRAMs' met4
-pins, with 496 DRC markers, 10 LVS shorts and 9 antenna nets. Every open
-item is in `signoff/pending`. The ECO stage of the flow (flow/eco.tcl) is
-off by default (`CFP_ECO=0`), because each of three attempts on
-fallback-2's routed block left the routing worse than before; the
-checkout of fallback-3 was brought to the commit that switched it off
-(a4cbbf4) before its routing ended. The committed flow is fallback-3's
-(the ECO stage's own settings aside); run fallback-4, with wider hold,
-slew and capacitance margins, meets hold (+0.051 ns) but routes worse
-(735 rule violations and 41 shorts, 19 LVS shorts, 12 antenna nets), so
-its margins were taken back (runs fallback, section 9).
+the limits left as a listed miss. The figures below come from run
+fallback-7: the stages of run fallback-5 (`make signoff` of commit e2333ec
+at 12 threads, in a fresh clone) through the clock tree, then `make groute
+route eco final views` at commit a0acec7 at 12 threads on that tree (the
+two commits differ in the gap for the SRAM clock pins in the pin
+obstructions and the detailed-routing bound, both used from global route
+on). The SRAM pins are now reached cleanly: the turned columns lie 0.34 um
+past the router's via-site grid and met4 obstructions line the pin sides
+(floorplan document, section 3), which took the DRC markers from 496
+(fallback-3) to 65 and the sign-off's rule violations from 581 to 316.
+Hold is met at every corner (+0.030 ns at ff). The recorded sign-off
+(`signoff run signoff/cfp.toml --record` on that database from commit
+RECORDCOMMIT) ends SIGNOFF OPEN with 23 checks passed and leaves routing,
+antenna, DRC, LVS, slack, clocks, electrical and the outline goal open.
+What is left of routing, DRC and LVS lies almost all in one spot of the
+spine (about 100 um square, u_lateral's adder trees), with 73 shorts and
+17 LVS shorts; setup misses by 0.090 ns on one SRAM read path at ss, and
+3 clock pins exceed 150 ps of slew at tt (162.99 ps). Every open item is
+in `signoff/pending`. The ECO stage of the flow (flow/eco.tcl) is off by
+default (`CFP_ECO=0`), because each of three attempts on fallback-2's
+routed block left the routing worse than before; it was not tried on
+fallback-7.
 
 ## Targets and results
 
-The figures come from run fallback-3 at commit 627a37c and its recorded
-sign-off, unless another run is named. Runs are listed in `runs/runs.csv`
-and described in `runs/*.rst`, the fallback outline and its runs in
-`runs/fallback.rst` (fallback-3 in section 8). The figures that sign-off
-records are in `runs/signoff.csv`.
+The figures come from run fallback-7 (see the status above) and its
+recorded sign-off, unless another run is named. Runs are listed in
+`runs/runs.csv` and described in `runs/*.rst`, the fallback outline and its
+runs in `runs/fallback.rst` (the pin access in sections 10 and 11). The
+figures that sign-off records are in `runs/signoff.csv`.
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-3 sign-off (bench, goals) | met |
-| Latency from the completing beat | at most 21 cycles | 21 for every pixel of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-3 own checks | met |
-| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func +0.300 ns at ss, +2.676 at tt, +3.598 at ff; shift +6.197, +9.528, +10.839 | fallback-3 sign-off (slack) | met |
-| Hold, also at ff | hold slack at least 0 | -0.001 ns at ff in func and shift, 1 of 10,107 endpoints (prior_errors[1] to u_config.status_data[1]); +0.195 ns at ss, +0.047 ns at tt | fallback-3 sign-off (slack) | open |
-| Scan shift at 20 MHz | setup and hold at least 0 | setup met; hold as func at ff | fallback-3 sign-off | setup met, hold open |
-| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass, every port within budget in the sign-off's timing; the slow timing model misses 66 of 120 outputs when judged from the clock port | fallback-3 sign-off, check-views | met in sign-off, model open |
-| Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 59,152 placed in the final database (569 channel buffers, the tree, repair and 2,084 antenna diodes) | fallback-3 sign-off (size) | K set |
-| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-3 own checks (scripts/check_cells.py) | met |
-| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 74.15% final with the SRAMs | fallback-3 (scripts/utilization.tcl) | missed (fallback) |
-| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-3 sign-off (goals) | missed (fallback) |
-| Static IR drop | 2% per rail | 0.29% (4.66 mV, VGND), 0.27% (VPWR), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-3 sign-off (ir) | met |
-| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-3 own checks (scripts/check_pins.py) | met |
-| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-3 own checks (tests/scan, tests/four_state) | met |
-| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | clk port skew 0.167 ns at ss; clock-pin slew 136.19 ps at tt, 0 of 4,571 pins over; the own clock report, which also judges the tree's inner pins, finds 0.715 ns at the input of an SRAM clock buffer | fallback-3 sign-off (clocks), scripts/clock_report.tcl | met in sign-off, own report open |
-| Routing, DRC, LVS | clean | global-route overflow 45 after the tree, 50 after repair on the guides; 1,322 router markers; 581 rule violations and 12 shorts in the sign-off; 496 DRC markers (492 m4.1 at SRAM pins); 10 LVS shorts; 9 antenna nets | fallback-3 sign-off | open |
-| Electrical | slew 1.0 ns, Liberty capacitance | 35 pins over the slew limit at ss (worst 1.361 ns), 2 SRAM outputs over their capacitance limit | fallback-3 sign-off (electrical) | open |
-| Sign-off in both modes at both corners | SIGNOFF PASS | recorded run: SIGNOFF OPEN, 23 passed; open routing, antenna, drc, lvs, slack, electrical, goals; the run's own sign-off inside `make signoff` ended SIGNOFF FAIL (21 passed) on clocks, rebuilt and record, which the stale pending row, views and record of fallback-2 caused; release run (`--release`, commit d4d136c): SIGNOFF FAIL, 24 passed, the 7 listed items fail (runs/release.rst) | fallback-3 | open |
-| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches | fallback-3 sign-off (mutants, coverage) | met |
-| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-3; abstract and both Liberty files in views/ | fallback-3 | written, not signed off |
+| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-7 sign-off (bench, goals) | met |
+| Latency from the completing beat | at most 21 cycles | 21 for every pixel of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-7 own checks | met |
+| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func -0.090 ns at ss (1 of 10,114 endpoints, write-back low dout1[29] to u_writeback.out_data[29]), +2.420 at tt, +3.438 at ff; shift +5.866, +8.934, +10.248 | fallback-7 sign-off (slack) | open |
+| Hold, also at ff | hold slack at least 0 | +0.030 ns at ff, +0.108 ns at tt, +0.330 ns at ss, in func and shift | fallback-7 sign-off (slack) | met |
+| Scan shift at 20 MHz | setup and hold at least 0 | met at every corner | fallback-7 sign-off | met |
+| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass, every port within budget in the sign-off's timing; the slow timing model misses 67 of 120 outputs when judged from the clock port | fallback-7 sign-off, check-views | met in sign-off, model open |
+| Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 59,482 placed in the final database (channel buffers, the tree, repair and antenna diodes) | fallback-7 sign-off (size) | K set |
+| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-7 own checks (scripts/check_cells.py) | met |
+| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 74.23% final with the SRAMs | fallback-7 (scripts/utilization.tcl) | missed (fallback) |
+| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-7 sign-off (goals) | missed (fallback) |
+| Static IR drop | 2% per rail | 0.26% (4.17 mV), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-7 sign-off (ir) | met |
+| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-7 own checks (scripts/check_pins.py) | met |
+| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-7 own checks (tests/scan, tests/four_state) | met |
+| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | skew passes at every corner; clock-pin slew at tt 162.99 ps, 3 of 4,571 pins over (worst u_lateral.stage1_side[29]); the own clock report, which also judges the tree's inner pins, finds 0.484 ns at the input of an SRAM clock buffer | fallback-7 sign-off (clocks), scripts/clock_report.tcl | open |
+| Routing, DRC, LVS | clean | global-route overflow 37 after repair on the guides; 528 router markers (194 before the antenna round); 316 rule violations and 73 shorts in the sign-off, nearly all in one spot of the spine; 65 DRC markers (2 at SRAM pins); 17 LVS shorts; 11 antenna nets | fallback-7 sign-off | open |
+| Electrical | slew 1.0 ns, Liberty capacitance | 6 pins over the slew limit at ss (worst 1.22 ns), 1 SRAM output over its capacitance limit (31.8 fF against 27.56 fF) | fallback-7 sign-off (electrical) | open |
+| Sign-off in both modes at both corners | SIGNOFF PASS | recorded run: SIGNOFF OPEN, 23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical, goals; the run's own sign-off (before its views, pending rows and record were committed) ended SIGNOFF FAIL with 21 passed, failed clocks (no pending row yet), rebuilt and record | fallback-7 | open |
+| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches | fallback-7 sign-off (mutants, coverage) | met |
+| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-7; abstract and both Liberty files in views/ | fallback-7 | written, not signed off |
 
 ## Open work
 
@@ -72,22 +75,31 @@ records are in `runs/signoff.csv`.
   so the block stands on 25% and both the outline goal and the starting
   utilization are listed as missed. No outline between 25% and 30% was
   tried.
-* Routing at the SRAM pins. With every met4 pin centred on a met3 track
-  (floorplan document, section 3), the router still reaches most of them
-  from a neighbouring met3 track with a met4 wire along the macro edge,
-  half off the pin, which leaves 246 met4 minimum-area and 215 met4
-  spacing violations and the 492 m4.1 DRC markers. The met1 shorts lie in
-  three spots of the spine. Detailed routing stops at 687 violations after
-  round 12 and ends at 1,322 after the antenna round.
-* Hold at ff misses by 1 ps on one endpoint, 35 pins exceed the 1.0 ns
-  slew limit at ss and 2 SRAM outputs their capacitance limit. The ECO
-  stage written for them is off: on fallback-2 it raised the router's
-  violations from 1,626 to between 6,359 and 8,746 and stopped twice at an
-  SRAM pin without an access point (DRT-1231), see runs fallback, section 7.
-* The own clock report finds 0.715 ns of slew at tt at the inputs of SRAM
-  clock buffers fed from tree buffers up to 1.5 mm away.
-* The slow timing model misses 66 output budgets when judged from the
-  clock port, because each arc holds the block's insertion delay.
+* One spot of the spine, about 1,100 to 1,200 um by 1,050 to 1,150 um,
+  holds nearly all of fallback-7's routing faults (met1 and met2 shorts
+  and spacing), its 63 met1, met2 and mcon DRC markers and its 17 LVS
+  shorts: rows of abutting small cells of u_lateral's adder trees around a
+  cluster of repair buffers on the same select nets. Detailed routing
+  spends each round after the twelfth on that spot (fallback-5: 242 faults
+  after round 12, 193 after round 18, rounds of up to 30 minutes on one
+  worker). Padding every cell by one site on either side (fallback-6) cost
+  15% of wirelength and 7 ns of setup and was not taken; spreading only
+  that spot is the next step.
+* The antenna round after detailed routing (93 nets, 127 diodes) takes
+  the router's faults from 194 to 528, and 11 nets stay over the ratio.
+* Setup misses by 0.090 ns at ss on one SRAM read path (write-back low
+  dout1[29]); 3 clock pins exceed 150 ps at tt (162.99 ps); 6 pins exceed
+  the 1.0 ns slew limit at ss and one SRAM output its capacitance limit.
+  The ECO stage written for such faults is off: on fallback-2 it raised
+  the router's violations from 1,626 to between 6,359 and 8,746 and
+  stopped twice at an SRAM pin without an access point (DRT-1231), see
+  runs fallback, section 7. It has not been tried since the SRAM pins are
+  reached cleanly.
+* The own clock report judges every pin of the tree against 150 ps at tt
+  and fails (fallback-7: 0.484 ns for clk, 509 of 6,874 tree pins over; 0.229 ns for hclk); the tree's feeds to the SRAM clock buffers run up
+  to 1.5 mm.
+* The slow timing model misses output budgets when judged from the clock
+  port, because each arc holds the block's insertion delay (fallback-7: 67 of 120 outputs, worst m_fwr_tdata[8] 7.396 ns against 5.850 ns).
 * The gates test catches all 38 clock gates with their test enable cut,
   but its prefetch and snapshot phases rely on the RTL's structure beyond
   the specification (three output slots ahead of the SRAMs, a held
@@ -128,6 +140,6 @@ Verilator, Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`.
 | `flow/`, `floorplan/` | ORFS settings, hooks, strip assignment, pin file |
 | `scripts/` | approved-cell derivation and checks, SRAM run-time views, floorplan, clock, pin, view, utilization and latency checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | release abstract and timing models (run fallback-3) |
+| `views/` | release abstract and timing models (run fallback-7) |
 | `doc/` | specification, interface, floorplan, cell list, integration notes, design review |
 | `runs/` | run table, run records, pictures |
