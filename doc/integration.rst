@@ -19,17 +19,20 @@ Ports, formats and registers are defined in Huelva-CFP color-flow
 post-processor: interface, which this datasheet follows.
 
 The block is not signed off, and its recorded sign-off ends SIGNOFF OPEN
-(section 12). The figures below come from run fallback-3 unless another run
-is named. fallback-3 is the ``make signoff`` of commit 627a37c on the
+(section 12). The release views in views/ and the open items of section 12
+come from run fallback-7; the figures of sections 2 to 11 still come from
+run fallback-3 unless fallback-7 is named, and were not measured again on
+fallback-7. fallback-3 is the ``make signoff`` of commit 627a37c on the
 fallback outline at 25% utilization, with detailed routing bounded at round
-12 and followed by one antenna round. Against fallback-2 its SRAM rows lie
-0.34 um higher and its east columns on the met4 pitch, so that the SRAMs'
-met4 pins lie on the routing tracks. Clock-tree sinks more than 150 um from
-their leaf buffer are moved to sibling leaf buffers, and slew and
-capacitance are repaired to 20% inside their limits. The ECO stage is off by
-default and did not run. The routing still leaves markers and shorts at the
-SRAM pins and in the spine, so the timing and electrical figures describe
-that layout and not a releasable one.
+12 and followed by one antenna round. fallback-7 is the same flow with the
+SRAM columns 0.34 um past the router's via-site grid and met4 obstructions
+beside the SRAM pins (Huelva-CFP color-flow post-processor: floorplan,
+section 3), and a hold margin of 0.07 ns: run fallback-5's stages through
+the clock tree (commit e2333ec), then global route onward at commit
+a0acec7. The ECO stage is off by default and did not run. Both layouts
+still leave routing faults (fallback-3 at the SRAM pins, fallback-7 in one
+spot of the spine), so the timing and electrical figures describe those
+layouts and not a releasable one.
 
 2  Outline, pins and layers
 ===========================
@@ -430,62 +433,59 @@ These figures rest on estimates rather than on characterized views.
 12  Open items
 ==============
 
-The block is not signed off. The recorded sign-off of run fallback-3 ends
-SIGNOFF OPEN with 23 checks passed, because every check that misses is
-listed as open: routing, antenna, DRC, LVS, slack, electrical and goals.
-Every setup check passes (+0.30 ns at ss, +2.68 ns at tt and +3.60 ns at ff
-in the functional mode, +6.20 ns at ss in shift), and so do the clocks
-(clock-pin slew 136.19 ps at tt against 150 ps, clk port skew 0.167 ns at
-ss), IR drop, power, parasitics, the bench, coverage, mutants, equivalence,
-gate simulation and the rebuilt views. The first sign-off, run within
-``make signoff`` before the pending rows and the release views were
-updated, ended SIGNOFF FAIL on the clocks (a pending row no longer needed),
-the rebuilt views and the record. Of the project's own checks, utilization,
-clocks and views fail, and cells, scan, four-state, pins and latency pass.
-The ECO stage, which repairs hold, slew and capacitance on the extracted
-block, is off by default, because on fallback-2's routed block it left the
-routing worse every time (Run record: fallback outline, section 7), and it
-did not run on fallback-3. The open and failed items are listed below with
-their figures.
+The block is not signed off. The recorded sign-off of run fallback-7 ends
+SIGNOFF OPEN with 22 checks passed (from commit 332d242), because every check that misses is listed as open:
+routing, antenna, DRC, LVS, slack, clocks, electrical and goals. Hold
+passes at every corner (+0.030 ns at ff), and so do IR drop (0.26%),
+power, parasitics, the bench, coverage, mutants, equivalence, gate
+simulation and the rebuilt views. The first sign-off, run before the
+pending rows and the release views were updated, ended SIGNOFF FAIL on the
+clocks (no pending row yet), the rebuilt views and the record. Of the
+project's own checks, utilization, clocks and views fail, and cells, scan,
+four-state, pins and latency pass. The ECO stage, which repairs hold, slew
+and capacitance on the extracted block, is off by default, because on
+fallback-2's routed block it left the routing worse every time (Run
+record: fallback outline, section 7), and it did not run on fallback-7.
+The open and failed items are listed below with their figures.
 
 .. table:: Open items
 
    ===============================  ==============================================================
-   Item                             Figure (fallback-3)
+   Item                             Figure (fallback-7)
    ===============================  ==============================================================
    outline goal (``die_area_um2``)  missed: 3,741,328 um2 against at most 3,111,400 um2, because
                                     the block is built on the fallback outline at 25%
    utilization (own check)          24.95% of the core less the SRAMs at synthesis against the
-                                    specification's 45% (74.15% of the core with the SRAMs)
-   routing                          1,322 router markers after round 12 of detailed routing and
-                                    one antenna round; the sign-off finds 581 rule violations
-                                    (246 met4 minimum area, 215 met4 spacing, 43 met4 shorts, 50
-                                    met3 spacing, 3 met3 shorts, 15 met1 shorts, 9 met1 spacing)
-                                    and 12 shorts, the met4 and met3 ones at SRAM pins along the
-                                    macro edges and the met1 ones in the spine at about (1031,
-                                    91), (1014, 113) and (1089, 1111) um
-   antenna                          9 nets over the ratio after 2,084 diodes, seven on met3 and
-                                    two on met1 (worst ``u_lateral.u_line_buffer.transfer`` on
-                                    met3, 910 against 400)
-   DRC                              496 markers of the kit's deck (492 m4.1, 4 m1.2)
-   LVS                              10 shorts, no opens, among them the met1 shorts of the
-                                    routing and met4 wires at the pins of line buffer slot 1's
-                                    high SRAM
-   hold slack                       -0.001 ns at ff in func and shift, on ``prior_errors[1]`` to
-                                    ``u_config.status_data[1]``, 1 of 10,107 endpoints in func
-                                    and 1 of 10,065 in shift; +0.19 ns at ss
-   own clock report                 clock-tree pin slew at tt 0.715 ns on ``clk`` (517 of 6,833
+                                    specification's 45% (74.23% of the core with the SRAMs)
+   routing                          528 router markers after round 12 of detailed routing and
+                                    one antenna round (194 before it); the sign-off finds 316
+                                    rule violations (141 met1 shorts, 83 met1 spacing, 47 met2
+                                    shorts, 22 met2 spacing, 20 met4 faults against the SRAM pin
+                                    obstructions, 2 met3 shorts at SRAM pins, 1 mcon spacing)
+                                    and 73 shorts, the met1 and met2 ones nearly all in one spot
+                                    of the spine (about 1,100 to 1,200 um by 1,050 to 1,150 um)
+   antenna                          11 nets over the ratio (worst ``_017928_`` on met1 at
+                                    ``cross_buffer432/A``, 581.85 against 400)
+   DRC                              65 markers of the kit's deck (48 m1.2, 12 m2.2, 2 m1.7, 1
+                                    ct.2 in the spot of the spine, 2 m4.2 at SRAM pins)
+   LVS                              17 shorts, no opens, the met1 shorts of the spot in the
+                                    spine, two of them with the supplies
+   setup slack                      -0.090 ns at ss in func on write-back low's ``dout1[29]`` to
+                                    ``u_writeback.out_data[29]``, 1 of 10,114 endpoints; +2.42
+                                    ns at tt, +3.44 ns at ff, +5.87 ns at ss in shift
+   clock-pin slew                   162.99 ps at tt against 150 ps on 3 of 4,571 pins (worst
+                                    ``u_lateral.stage1_side[29]``); skew passes
+   own clock report                 clock-tree pin slew at tt 0.484 ns on ``clk`` (509 of 6,874
                                     tree pins over, worst at the input of the SRAM clock buffer
-                                    ``cfp_sram_clock4950``) and 0.230 ns on ``hclk`` (21 of 396),
-                                    limit 0.15 ns; clk skew 0.168 ns at ss passes
-   electrical                       35 pins over the 1.0 ns slew limit at ss (worst
-                                    ``ANTENNA_10/DIODE`` and the D pin of
-                                    ``u_corr_slice.out_data[52]``, 1.361 ns), 2 pins over the
-                                    capacitance limit at ss, the prefetch high SRAM's
-                                    ``dout1[26]`` and ``dout1[31]`` (31.79 and 31.72 fF against
-                                    27.56 fF); fanout passes
-   slow timing model                66 of 120 timed outputs over the clock-to-output limit (worst
-                                    ``m_fwr_tdata[8]``, 6.983 ns against 5.850 ns), because each
+                                    ``cfp_sram_clock4990``) and 0.229 ns on ``hclk`` (21 of 396),
+                                    limit 0.15 ns; clk skew 0.160 ns at ss passes
+   electrical                       6 pins over the 1.0 ns slew limit at ss (worst
+                                    ``u_regs.u_committed_gate.u_gate`` SCE and
+                                    ``ANTENNA_126/DIODE``, 1.22 ns), 1 pin over the capacitance
+                                    limit, the prefetch high SRAM's ``dout1[28]`` (31.8 fF
+                                    against 27.56 fF at ss); fanout passes
+   slow timing model                67 of 120 timed outputs over the clock-to-output limit (worst
+                                    ``m_fwr_tdata[8]``, 7.396 ns against 5.850 ns), because each
                                     arc holds the insertion delay; every input and the fast
                                     model pass
    shift-mode timing model          none, so chip-level scan timing needs the netlist and SPEF
@@ -498,6 +498,7 @@ The specified 45% outline did not route with any of the arrangements tried
 (the grid, the central spine and the strips), and the spine with channel
 buffers still overflowed at 30%, so the block is built at 25%. There the
 global route of fallback-3 leaves 45 units of overflow after the tree and 50
-after repair on the guides (Huelva-CFP color-flow post-processor: floorplan,
+after repair on the guides, and that of fallback-7 37 after repair
+(Huelva-CFP color-flow post-processor: floorplan,
 sections 2 and 9). The outline goal stays in the locked limits and is
 missed.

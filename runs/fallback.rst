@@ -617,3 +617,57 @@ wirelength from 3.19 to 3.68 m, the slew faults after repair from 432 to
 547, and setup at ss fell to -7.237 ns at global route
 (u_axial.g_component[1].stage1_sum[1][19]). The run was stopped in
 detailed routing and the padding was not taken.
+
+fallback-7 takes fallback-5's database after the tree and its repair
+(4_cts, the stages of commit e2333ec) and runs ``make groute route eco
+final views`` and the sign-off at commit a0acec7 at 12 threads: the
+clock pins get their gaps (608 obstructions, gaps at 600 connected met4
+pins) and detailed routing stops after round 12. Global route gave the
+same figures as on fallback-5 (overflow 37 after repair, setup -0.127 ns
+at ss). Detailed routing ended its twelve rounds at 194 violations, the
+antenna repair after it found 93 nets and inserted 127 diodes, and the
+second pass went from 5,214 to 528 (561 after round 10, 544 after 11).
+Of the 528, 49 lie at the SRAM pins (met4 spacing and shorts against the
+obstructions where a wire reaches a write-side pin from a via off its
+centre line, and two met3 shorts at prefetch low's pins) and about 420 in
+the spot of the spine named above.
+
+.. table:: Sign-off figures, fallback-3 and fallback-7
+
+   ========================================  ==============  ==============
+   Figure                                    fallback-3      fallback-7
+   ========================================  ==============  ==============
+   global-route overflow after repair        50              37
+   router violations before the antenna      687             194
+   round
+   router violations left                    1,322           528
+   rule violations in the sign-off           581             316
+   shorts                                    12              73
+   DRC markers (kit deck)                    496             65
+   of them at the SRAM pins                  492 (m4.1)      2 (m4.2)
+   LVS shorts                                10              17
+   antenna nets                              9               11
+   setup slack, worst (ns)                   +0.300          -0.090
+   hold slack, worst (ns)                    -0.001          +0.030
+   clock-pin slew at tt (ps)                 136.19          162.99
+   pins over the slew limit at ss            35              6
+   pins over the capacitance limit at ss     2               1
+   IR drop, worst rail                       0.29%           0.26%
+   power on the workload (mW)                159.8           160.4
+   cells in the final database               59,152          59,482
+   ========================================  ==============  ==============
+
+The pin access removes the faults at the SRAM pins (492 m4.1 markers to
+none, 2 m4.2 left) and the hold margin of 0.07 ns closes hold. What is
+left of routing, DRC and LVS lies in the spot of the spine: 141 met1 and
+47 met2 shorts, 83 met1 and 22 met2 spacing faults, 63 of the 65 DRC
+markers and the 17 LVS shorts, two of them with the supplies. Setup at ss
+misses by 0.090 ns on write-back low's dout1[29] to u_writeback.out_data[29]
+(the SRAM read path; its arcs come from the typical-only SRAM view), 3
+clock pins in the same spot reach 162.99 ps at tt, and 6 slew and 1
+capacitance fault remain at ss. The run's own sign-off ended SIGNOFF FAIL
+with 21 passed (clocks without a pending row, rebuilt and record on
+fallback-3's views and record); with its pending rows and views committed
+it was recorded again from commit 332d242, which ends SIGNOFF OPEN with
+22 passed and routing, antenna, drc, lvs, slack, clocks, electrical and
+goals open.

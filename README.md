@@ -26,7 +26,8 @@ past the router's via-site grid and met4 obstructions line the pin sides
 (fallback-3) to 65 and the sign-off's rule violations from 581 to 316.
 Hold is met at every corner (+0.030 ns at ff). The recorded sign-off
 (`signoff run signoff/cfp.toml --record` on that database from commit
-RECORDCOMMIT) ends SIGNOFF OPEN with 23 checks passed and leaves routing,
+332d242) ends SIGNOFF OPEN with 22 checks passed (record does not apply
+to a recording run) and leaves routing,
 antenna, DRC, LVS, slack, clocks, electrical and the outline goal open.
 What is left of routing, DRC and LVS lies almost all in one spot of the
 spine (about 100 um square, u_lateral's adder trees), with 73 shorts and
@@ -63,7 +64,7 @@ figures that sign-off records are in `runs/signoff.csv`.
 | Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | skew passes at every corner; clock-pin slew at tt 162.99 ps, 3 of 4,571 pins over (worst u_lateral.stage1_side[29]); the own clock report, which also judges the tree's inner pins, finds 0.484 ns at the input of an SRAM clock buffer | fallback-7 sign-off (clocks), scripts/clock_report.tcl | open |
 | Routing, DRC, LVS | clean | global-route overflow 37 after repair on the guides; 528 router markers (194 before the antenna round); 316 rule violations and 73 shorts in the sign-off, nearly all in one spot of the spine; 65 DRC markers (2 at SRAM pins); 17 LVS shorts; 11 antenna nets | fallback-7 sign-off | open |
 | Electrical | slew 1.0 ns, Liberty capacitance | 6 pins over the slew limit at ss (worst 1.22 ns), 1 SRAM output over its capacitance limit (31.8 fF against 27.56 fF) | fallback-7 sign-off (electrical) | open |
-| Sign-off in both modes at both corners | SIGNOFF PASS | recorded run: SIGNOFF OPEN, 23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical, goals; the run's own sign-off (before its views, pending rows and record were committed) ended SIGNOFF FAIL with 21 passed, failed clocks (no pending row yet), rebuilt and record | fallback-7 | open |
+| Sign-off in both modes at both corners | SIGNOFF PASS | recorded run (commit 332d242): SIGNOFF OPEN, 22 passed; open routing, antenna, drc, lvs, slack, clocks, electrical, goals; the run's own sign-off (before its views, pending rows and record were committed) ended SIGNOFF FAIL with 21 passed, failed clocks (no pending row yet), rebuilt and record | fallback-7 | open |
 | Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches | fallback-7 sign-off (mutants, coverage) | met |
 | Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-7; abstract and both Liberty files in views/ | fallback-7 | written, not signed off |
 
