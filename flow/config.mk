@@ -106,6 +106,15 @@ else
   export PLACE_DENSITY_LB_ADDON ?= 0.05
 endif
 export GPL_ROUTABILITY_DRIVEN ?= 0
+
+# The placer's step coefficient. At the stock 1.05 global placement of the
+# fallback outline diverged after about 410 iterations (GPL-0324) and went
+# back to a snapshot at 18.5% overflow against the 10% target, which left
+# dense spots in the spine; probes from fallback-7's 3_2_place_iop.odb
+# (3 threads) converged to 10% at 1.03 (HPWL 1.78 m) and at 1.02 (1.75 m,
+# against 2.10 m at 1.05). Runs fallback, section 12.
+export MIN_PLACE_STEP_COEF ?= 0.95
+export MAX_PLACE_STEP_COEF ?= 1.02
 # A fixed buffer in a row channel for every net between two gaps of the
 # macro columns, and a second placement (flow/channel_buffers.tcl)
 export CFP_CHANNEL_BUFFERS ?= 1
