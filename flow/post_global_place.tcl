@@ -16,7 +16,11 @@ if { $::env(FLOORPLAN_STYLE) in {strips spine} } {
       set density [place_density_with_lb_addon]
     }
     source $::env(CFP_FLOW_DIR)/channel_buffers.tcl
+    # The stock step coefficient diverged here too (GPL-0323, back to a
+    # snapshot at 22.9% overflow); the flow's coefficients converge.
     global_placement -skip_initial_place -density $density \
+      -min_phi_coef $::env(MIN_PLACE_STEP_COEF) \
+      -max_phi_coef $::env(MAX_PLACE_STEP_COEF) \
       -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
       -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
     foreach buffer $inserted {
