@@ -321,6 +321,37 @@ def check_library(path, corner, sdc, mode, untimed, show):
     templates = {group.names[0]: group for group in library.children("lu_table_template") if group.names}
     clocks, delays, loads = read_budgets(sdc, mode, pins)
 
+    # The SDC refers every port budget to the clock's mean arrival at the
+    # registers, and a parent balances its tree to the insertion delay
+    # that the model gives at the clock pin (min_clock_tree_path and
+    # max_clock_tree_path). An arc is judged against that reference: a
+    # clock-to-output arc less the earliest insertion, a setup arc plus the
+    # latest. A model without these arcs has no insertion delay.
+    insertion = {}
+    for clock in clocks.values():
+        source = clock["source"]
+        if source in insertion:
+            continue
+        early, late = 0.0, 0.0
+        pin = pins.get(source)
+        if pin is not None:
+            for timing in pin["timing"]:
+                kind = timing.attributes.get("timing_type")
+                if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                    continue
+                try:
+                    values = [table.worst() for table in arc_tables(timing, ("cell_rise",), templates, path)]
+                except LibertyError as error:
+                    fail(f"{path}: clock pin {source}: {error}")
+                if kind == "min_clock_tree_path":
+                    early = min(values)
+                else:
+                    late = max(values)
+        if late < early:
+            fail(f"{path}: clock pin {source}: latest insertion {late:.3f} ns before earliest {early:.3f} ns")
+        insertion[source] = (early, late)
+        print(f"check_liberty {corner} insertion {source} earliest {early:.3f} ns latest {late:.3f} ns")
+
     checked = {"input": 0, "output": 0}
     over = {"input": 0, "output": 0}
     worst = {"input": None, "output": None}
@@ -356,6 +387,8 @@ def check_library(path, corner, sdc, mode, untimed, show):
                             for table in arc_tables(timing, ("cell_rise", "cell_fall"), templates, path))
         except LibertyError as error:
             fail(f"{path}: pin {port}: {error}")
+        early, late = insertion[clock["source"]]
+        value = value + late if direction == "input" else value - early
         checked[direction] += 1
         margin = limit - value
         if worst[direction] is None or margin < worst[direction][0]:

@@ -429,6 +429,20 @@ view_liberty arc_missing "$libs/arc_missing.lib=ss_100C_1v60"
 [ $? -eq 1 ] && grep -q "input hwrite has no setup arc to hclk" "$scratch/liberty_arc_missing.log"
 result $? "check_liberty.py rejects hwrite without a setup arc"
 
+view_liberty insertion "$libs/insertion.lib=ss_100C_1v60"
+[ $? -eq 0 ] && grep -q "insertion clk earliest 5.200 ns latest 5.700 ns" "$scratch/liberty_insertion.log" &&
+  grep -q " 0 misses PASS$" "$scratch/liberty_insertion.log"
+result $? "check_liberty.py refers clk's arcs to the model's insertion delay of 5.2 to 5.7 ns"
+
+view_liberty insertion_output_over "$libs/insertion_output_over.lib=ss_100C_1v60"
+[ $? -eq 1 ] && grep -q "m_color_tdata\[3\]: clock-to-output 7.200 ns, limit 7.100 ns" \
+  "$scratch/liberty_insertion_output_over.log"
+result $? "check_liberty.py rejects m_color_tdata[3] 0.1 ns over its budget after the earliest insertion"
+
+view_liberty insertion_setup_over "$libs/insertion_setup_over.lib=ss_100C_1v60"
+[ $? -eq 1 ] && grep -q "s_corr_tvalid: setup 7.200 ns, limit 7.100 ns" "$scratch/liberty_insertion_setup_over.log"
+result $? "check_liberty.py rejects s_corr_tvalid 0.1 ns over its budget after the latest insertion"
+
 view_liberty corner "$libs/cfp_top_fast.lib=ss_100C_1v60"
 [ $? -eq 1 ] && grep -q "library is at -40 C and 1.95 V, not ss_100C_1v60" "$scratch/liberty_corner.log"
 result $? "check_liberty.py rejects the fast model given as the slow corner"

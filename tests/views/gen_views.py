@@ -155,6 +155,16 @@ def output_arc(clock, value):
             *rows, "      }"]
 
 
+def insertion_arcs(early, late):
+    """Clock insertion delay at a clock pin, as write_timing_model gives it"""
+    lines = []
+    for kind, value in (("min_clock_tree_path", early), ("max_clock_tree_path", late)):
+        lines += ["      timing() {", "        timing_sense : positive_unate;", f"        timing_type : {kind};",
+                  f'        cell_rise(scalar) {{ values("{value:.4f}"); }}',
+                  f'        cell_fall(scalar) {{ values("{value - 0.2:.4f}"); }}', "      }"]
+    return lines
+
+
 def write_liberty(path, corner, ports, arcs):
     temperature, voltage = check_liberty.corner_conditions(corner)
     lines = [f"library (cfp_top_{corner}) {{", "  delay_model : table_lookup;", '  time_unit : "1ns";',
@@ -188,13 +198,20 @@ def liberties(folder, ports, sdc, untimed):
     clocks, delays, loads = check_liberty.read_budgets(sdc, "func", pins)
     sources = {name: clock["source"] for name, clock in clocks.items()}
 
-    def arcs_for(over=None, missing=None):
+    def arcs_for(over=None, missing=None, insertion=None):
+        # With an insertion delay (earliest, latest) at the clk pin, each
+        # arc of clk holds it as a real block's arcs do: setup arcs less
+        # the latest, clock-to-output arcs plus the earliest.
         arcs = {}
+        if insertion:
+            arcs["clk"] = insertion_arcs(*insertion)
         for (direction, port), (clock, budget) in delays.items():
             if port in untimed or port == missing:
                 continue
             limit = clocks[clock]["period"] - budget - clocks[clock]["setup"]
             value = limit + 0.1 if port == over else limit - SETUP_MARGIN
+            if insertion and sources[clock] == "clk":
+                value = value - insertion[1] if direction == "input" else value + insertion[0]
             if direction == "input":
                 arcs[port] = constraint_arc("hold_rising", sources[clock], -0.2, -0.3) \
                     + constraint_arc("setup_rising", sources[clock], value, value - 0.05)
@@ -208,6 +225,13 @@ def liberties(folder, ports, sdc, untimed):
     write_liberty(os.path.join(folder, "setup_over.lib"), "ss_100C_1v60", ports, arcs_for(over="s_corr_tvalid"))
     write_liberty(os.path.join(folder, "output_over.lib"), "ss_100C_1v60", ports, arcs_for(over="hrdata[5]"))
     write_liberty(os.path.join(folder, "arc_missing.lib"), "ss_100C_1v60", ports, arcs_for(missing="hwrite"))
+    # Insertion delay of 5.2 to 5.7 ns at clk, as on the routed block
+    write_liberty(os.path.join(folder, "insertion.lib"), "ss_100C_1v60", ports,
+                  arcs_for(insertion=(5.2, 5.7)))
+    write_liberty(os.path.join(folder, "insertion_output_over.lib"), "ss_100C_1v60", ports,
+                  arcs_for(over="m_color_tdata[3]", insertion=(5.2, 5.7)))
+    write_liberty(os.path.join(folder, "insertion_setup_over.lib"), "ss_100C_1v60", ports,
+                  arcs_for(over="s_corr_tvalid", insertion=(5.2, 5.7)))
 
 
 def main():
