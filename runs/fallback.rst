@@ -671,3 +671,50 @@ fallback-3's views and record); with its pending rows and views committed
 it was recorded again from commit 332d242, which ends SIGNOFF OPEN with
 22 passed and routing, antenna, drc, lvs, slack, clocks, electrical and
 goals open.
+
+12  Global placement that converges (fallback-8)
+=================================================
+
+fallback-7's placement log shows both global placements ending on the
+placer's divergence guard: the first (3_3_place_gp) went back to iteration
+404 at 18.8% overflow (GPL-0324, HPWL rising 38% in ten iterations), and
+the second, after the channel buffers (flow/post_global_place.tcl), to a
+snapshot at 18.7%, against the 10% target. The placement that the flow
+legalised thus had nearly a fifth of its cell area in bins over the target
+density, which is where the dense spots of section 11 grew. Probes from
+fallback-7's 3_2_place_iop.odb (the flow's global placement command at 3
+threads, only the step coefficient changed) and from the converged result
+with the channel buffers inserted (the second placement) gave:
+
+.. table:: Global placement probes on fallback-7's database
+
+   ===============================  ===========  ==================  ===========
+   Probe                            Overflow     HPWL (m)            Iterations
+   ===============================  ===========  ==================  ===========
+   first, max_phi_coef 1.05         0.185        2.10 (diverged)     405
+   first, 1.03                      0.100        1.78                809
+   first, 1.02                      0.100        1.75                1,335
+   first, 1.05, routability mode    0.099        2.10 (+31% area)    1,233
+   second, 1.05                     0.229        1.80 (diverged)     4
+   second, 1.02                     0.100        1.78                1,386
+   ===============================  ===========  ==================  ===========
+
+The flow now passes MIN_PLACE_STEP_COEF 0.95 and MAX_PLACE_STEP_COEF 1.02
+to both placements (commits 71c755f and 4709e3d; a first start of
+fallback-8 from 71c755f showed the second placement still diverging at
+the stock coefficient and was stopped in placement). fallback-8 is
+``make signoff`` at 8 threads in a fresh clone of commit 4709e3d.
+
+A probe of the clock tree on fallback-7's placement (commit 4709e3d's
+stage at 3 threads, ``make cts`` in a scratch folder) tried the resizer's
+wire limit at 1,000 um for the tree (the stock 3,381 um stands in
+flow/cts.tcl): it buffered 7 long tree nets with 13 buffers, the worst
+tree-pin slew at tt on placement parasitics fell from 0.588 to 0.398 ns
+but the pins over 150 ps rose from 533 to 541, and the registers' mean
+clock arrival at tt rose from 3.28 to 3.86 ns (at ss the balancing target
+from 5.75 to 6.74 ns). On fallback-7's extracted final database at tt
+the 530 tree pins over 150 ps lie on 52 nets, each driven by a
+clkbuf_16 with 4 to 20 pins, spread over the gated trees of every unit
+and the trunks that feed the SRAM clock buffers; no wire limit reaches
+them without that latency, so the own clock report stays open (see the
+pending rows).
