@@ -166,6 +166,11 @@ include $(PROJECT)/flow/cts.mk
 # Global route, its repair and antenna repair run in flow/global_route.tcl
 # (make groute), which hooks pre_global_route.tcl and post_global_route.tcl.
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
+# Global-route capacity reductions per layer (flow/pre_global_route.tcl)
+export CFP_GRT_ADJUST_MET1 ?= 0.60
+export CFP_GRT_ADJUST_MET2 ?= 0.45
+export CFP_GRT_ADJUST_MET3 ?= 0.20
+export CFP_GRT_ADJUST_MET4 ?= 0.15
 export CFP_GRT_REPAIR_DESIGN ?= 1
 export CFP_GRT_REPAIR_TIMING ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl

@@ -2,16 +2,20 @@
 # pre_global_route.tcl: routing resources and padding before global route
 # ===========================================================================
 # The router already takes the macros, the met1 rails and the met4 straps
-# and their vias off each layer's tracks. The reductions stand only for
-# what it cannot see, the pin access of the cells (an mcon pad on met1 and
-# a via landing on met2 for every pin, about a tenth of either layer in
-# the spine), so met1 and met2 keep the kit's 0.2 and met3 and met4 0.1.
-# They are set here rather than at the floorplan because the placer reads
-# them too and would inflate cells.
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# and their vias off each layer's tracks. The reductions stand for what it
+# cannot see: the pin access of the cells, an mcon pad on met1 and a via
+# landing on met2 for every pin. At 0.2 on met1 and met2 and 0.1 above,
+# global route of fallback-8 put 37.6% of met1 and 36.1% of met2 to use
+# against 15.9% of met3 and 18.5% of met4, and detailed routing spent its
+# rounds on met1 and met2 shorts among the pins of the densest spots of the
+# spine (1,382 of 1,777 faults on met1 after round 5). The reductions now
+# leave met1 and met2 mostly to pin access and push the longer wires up
+# (runs fallback, section 12). They are set here rather than at the
+# floorplan because the placer reads them too and would inflate cells.
+set_global_routing_layer_adjustment met1 $::env(CFP_GRT_ADJUST_MET1)
+set_global_routing_layer_adjustment met2 $::env(CFP_GRT_ADJUST_MET2)
+set_global_routing_layer_adjustment met3 $::env(CFP_GRT_ADJUST_MET3)
+set_global_routing_layer_adjustment met4 $::env(CFP_GRT_ADJUST_MET4)
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
