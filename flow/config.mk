@@ -166,11 +166,16 @@ include $(PROJECT)/flow/cts.mk
 # Global route, its repair and antenna repair run in flow/global_route.tcl
 # (make groute), which hooks pre_global_route.tcl and post_global_route.tcl.
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
-# Global-route capacity reductions per layer (flow/pre_global_route.tcl)
-export CFP_GRT_ADJUST_MET1 ?= 0.60
-export CFP_GRT_ADJUST_MET2 ?= 0.45
-export CFP_GRT_ADJUST_MET3 ?= 0.20
-export CFP_GRT_ADJUST_MET4 ?= 0.15
+# Global-route capacity reductions per layer (flow/pre_global_route.tcl).
+# Probes on fallback-8's tree (runs fallback, section 12): 0.60/0.45/0.20/
+# 0.15 left 4,889 units of overflow; 0.35/0.30/0.10/0.10 66, 0.45/0.35/0.10/
+# 0.10 126 and 0.40/0.30/0.05/0.05 63, against 40 at the former 0.20/0.20/
+# 0.10/0.10, and detailed routing of the nets through two dense spots of
+# the spine fell from 3,962 faults after round 2 to 2,124 and 1,906.
+export CFP_GRT_ADJUST_MET1 ?= 0.40
+export CFP_GRT_ADJUST_MET2 ?= 0.30
+export CFP_GRT_ADJUST_MET3 ?= 0.05
+export CFP_GRT_ADJUST_MET4 ?= 0.05
 export CFP_GRT_REPAIR_DESIGN ?= 1
 export CFP_GRT_REPAIR_TIMING ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl

@@ -718,3 +718,15 @@ clkbuf_16 with 4 to 20 pins, spread over the gated trees of every unit
 and the trunks that feed the SRAM clock buffers; no wire limit reaches
 them without that latency, so the own clock report stays open (see the
 pending rows).
+
+The ECO stage (flow/eco.tcl, ``make eco CFP_ECO=1`` at 4 threads) was run
+once more on a copy of fallback-7's routed database (eco-d, commit
+71c755f's stage, unchanged since eco-c apart from the flow around it), now
+that the SRAM pins are reached cleanly. With the extracted parasitics it
+found 424 slew, 33 fanout and 1 capacitance faults at its 5% margin and 1
+setup endpoint (-0.087 ns), inserted 367 buffers and 80 hold buffers, and
+routed 916 nets again. Detailed routing took the routed block from 528 to
+358 faults in twelve rounds (421 to 169 in the spot of the spine), but 152
+of them were now met4 faults at the SRAM pins; the antenna repair then
+found 34 nets, and the second pass ended at 703 (304 on met4 at the SRAM
+pins). The stage stays off.
