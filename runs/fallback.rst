@@ -705,6 +705,47 @@ fallback-8 from 71c755f showed the second placement still diverging at
 the stock coefficient and was stopped in placement). fallback-8 is
 ``make signoff`` at 8 threads in a fresh clone of commit 4709e3d.
 
+fallback-8 reached global route with 47 units of overflow after the tree
+and 44 after repair (fallback-7: 50 and 37), 3.07 m of wire (3.19 m) and
+setup at -0.136 ns at ss (-0.127 ns), on a u_estimate divider path whose
+capture register's clock arrives 0.75 ns before its launch at ss (5%
+derate on about 5 ns of insertion delay). Detailed routing went from
+41,268 faults to 150 after round 12 (fallback-7: 194) and 330 after round
+10 (383); its faults sat in new dense spots of the spine, about 1,000 to
+1,100 by 800 to 1,000 um and 1,100 to 1,200 by 300 to 400 um, rows of
+nand2_1, nor2_1, inv_1 and o21ai_0 cells of u_lateral (1,033 cells in
+100 by 100 um, 336 of them nand2_1), and 1,382 of the 1,777 faults after
+round 5 lay on met1. Its global route had used 37.6% of met1 and 36.1%
+of met2 against 15.9% of met3 and 18.5% of met4.
+
+Global route keeps a share of each layer back for what it cannot see;
+at 0.20 on met1 and met2 and 0.10 above, it left met1 and met2 to carry
+as many wires as the pins allowed. Probes on fallback-8's tree (commit
+4586c74's flow, ``make groute-probe`` with CFP_PROBE_STAGE=4_cts at 3 and
+4 threads, no repair) and detailed routing of only the nets whose guides
+cross those two spots (3,727 to 3,740 nets, the rest deleted, 3 threads,
+a scratch script after the same global route) gave:
+
+.. table:: Global-route reductions on fallback-8's tree
+
+   =========================  ========  ======  ======  ======  =====================
+   met1 / met2 / met3 / met4  Overflow  met1    met3    Setup   Faults in the spots
+                                        usage   usage   (ns)    after rounds 2 / 5 / 6
+   =========================  ========  ======  ======  ======  =====================
+   0.20 / 0.20 / 0.10 / 0.10  40        37.7%   15.6%   -1.686  3,962 / 1,021 / 730
+   0.35 / 0.30 / 0.10 / 0.10  66        41.2%   23.1%   -1.679  2,124 / 218 / 106
+   0.40 / 0.30 / 0.05 / 0.05  63        42.5%   24.6%   -1.650  1,906 / 103 / 22
+   0.45 / 0.35 / 0.10 / 0.10  126       44.6%   28.8%   -1.784  (not run)
+   0.60 / 0.45 / 0.20 / 0.15  4,889     63.4%   45.5%   (flow   (not run)
+                                                        run,
+                                                        stopped)
+   =========================  ========  ======  ======  ======  =====================
+
+Setup here is before the global-route repair. The flow takes 0.40, 0.30,
+0.05 and 0.05 (commit bdb61e4; the first try at 0.60 and 0.45, commit
+4586c74, was stopped in global route). fallback-9 is ``make signoff`` at 8
+threads in a fresh clone of commit bdb61e4.
+
 A probe of the clock tree on fallback-7's placement (commit 4709e3d's
 stage at 3 threads, ``make cts`` in a scratch folder) tried the resizer's
 wire limit at 1,000 um for the tree (the stock 3,381 um stands in
