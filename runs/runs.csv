@@ -63,3 +63,4 @@ fallback-4,spine,"final (GDS, sign-off not recorded)",-0.131,-0.743,3.567,0.086,
 fallback-5,spine,global route,-0.127,-0.656,3.487,0.059,-0.049,37,,439034,59355,"make signoff at 12 threads in a fresh clone of commit e2333ec (turned SRAMs 0.34 um past the 0.46 um via-site grid, met4 obstructions beside the long-side pins, hold margin 0.07 ns, detailed routing bound 20 rounds); figures at global route; detailed routing 44,283 violations after round 0, 657 after round 9, 383 after 10, 242 after 12, 161 after 15 and 16, 571 after 17, 193 after 18, then stopped in round 19 after more than 30 minutes on one worker; at round 10, 33 faults at the SRAMs (612 on fallback-3), the rest met1 faults in two spots of the spine; the 8 clk1 pins lay under the obstructions (no gap for clock pins) (runs fallback, section 11)"
 fallback-6,spine,global route,-7.237,-95.197,3.526,0.022,0.088,68,,447243,60311,"fallback-5's flow with one site of placement padding on either side of every cell (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT and _DETAIL_PLACEMENT 1), make signoff at 8 threads; placement density 0.7535 against 0.5635; global-route wirelength 3.68 against 3.19 m, 547 slew faults after repair; setup -7.237 ns at global route (u_axial.g_component[1].stage1_sum[1][19]); stopped in detailed routing (runs fallback, section 11)"
 fallback-7,spine,"final (GDS, full sign-off)",-0.090,-0.090,3.438,0.030,-0.049,37,65,439351,59482,"fallback-5's database after the tree, then make groute route eco final views at 12 threads at commit a0acec7 (gaps for the SRAM clock pins, detailed routing bounded at round 12 with one antenna round); detailed routing 194 violations after round 12, 528 after the antenna round; sign-off 316 rule violations, 73 shorts, 65 DRC markers (2 at SRAM pins), 17 LVS shorts, 11 antenna nets, setup -0.090 ns at ss (one SRAM read path), hold +0.030 ns at ff, clock-pin slew 162.99 ps at tt, 6 slew and 1 capacitance pins; setup and hold are the sign-off's worst over all corners; sram read slack at global route; drc is the kit deck's marker count (runs fallback, section 11)"
+fallback-8,spine,"final (GDS, full sign-off)",0.386,0.000,3.733,0.040,0.239,44,47,432330,58497,"make signoff at 8 threads in a fresh clone of commit 4709e3d (global placement step coefficient 1.02 in both placements, so that the placer converges to 10% overflow); global route 47 units of overflow after the tree and 44 after repair, setup -0.136 ns there; detailed routing 150 violations after round 12, 356 after the antenna round (68 nets, 84 diodes); sign-off (its own run, with fallback-7's views and record): 191 rule violations, 37 shorts, 47 DRC markers, 18 LVS shorts, 11 antenna nets, setup +0.386 ns at ss, hold +0.040 ns at ff, clock-pin slew 162.73 ps at tt, 58 slew pins (worst 1.328 ns; 43 of them antenna diodes, 41 on one net behind a wire buffer), no capacitance pin; setup and hold are the sign-off's worst over all corners; sram read slack at global route; drc is the kit deck's marker count (runs fallback, section 12)"
