@@ -718,6 +718,44 @@ nand2_1, nor2_1, inv_1 and o21ai_0 cells of u_lateral (1,033 cells in
 round 5 lay on met1. Its global route had used 37.6% of met1 and 36.1%
 of met2 against 15.9% of met3 and 18.5% of met4.
 
+fallback-8 ran on to the sign-off (its own, with fallback-7's views and
+record in the tree, 146 minutes in all). The antenna round after detailed
+routing found 68 nets and inserted 84 diodes, and the second pass ended
+at 356 faults (first pass 150). Against fallback-7:
+
+.. table:: Sign-off figures, fallback-7 and fallback-8
+
+   ========================================  ==============  ==============
+   Figure                                    fallback-7      fallback-8
+   ========================================  ==============  ==============
+   global-route overflow after repair        37              44
+   router violations before the antenna      194             150
+   round
+   router violations left                    528             356
+   rule violations in the sign-off           316             191
+   shorts                                    73              37
+   DRC markers (kit deck)                    65              47
+   LVS shorts                                17              18
+   antenna nets                              11              11
+   setup slack at ss, worst (ns)             -0.090          +0.386
+   hold slack at ff, worst (ns)              +0.030          +0.040
+   clock-pin slew at tt (ps)                 162.99          162.73
+   pins over the slew limit at ss            6               58
+   pins over the capacitance limit at ss     1               0
+   IR drop, worst rail                       0.26%           0.34%
+   power on the workload (mW)                160.4           159.4
+   wirelength, routed (m)                    2.46            2.36
+   cells in the final database               59,482          58,497
+   ========================================  ==============  ==============
+
+Setup is met at every corner (the pending row of the miss now fails the
+sign-off as having nothing under it). Of the 58 slew pins, 43 are antenna
+diodes: 41 on one net behind a wire buffer (net4260), which the repair on
+the guides loaded with diodes after the slew repair had run, and 2 on a
+clock trunk; 5 are the inputs of SRAM clock buffers at the end of their
+long feeds (1.00 to 1.03 ns at ss). The routing, DRC and LVS faults sit in
+the two dense spots named above.
+
 Global route keeps a share of each layer back for what it cannot see;
 at 0.20 on met1 and met2 and 0.10 above, it left met1 and met2 to carry
 as many wires as the pins allowed. Probes on fallback-8's tree (commit
