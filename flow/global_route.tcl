@@ -61,6 +61,11 @@ repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 estimate_parasitics -global_routing
 utl::info FLW 952 "global_route.tcl: after the antenna repair [cfp_violations]"
 if { $::env(CFP_GRT_REPAIR_DESIGN) && [sta::max_slew_violation_count] > 0 } {
+  # After the antenna repair's incremental routes the resizer refuses the
+  # global-route parasitics (EST-0104, inconsistent parasitics state), so
+  # this repair works on the placement estimate; the diodes' pin
+  # capacitance, which caused the faults, is exact in either.
+  estimate_parasitics -placement
   repair_design_helper
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
