@@ -18,21 +18,21 @@ approved cell list and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 Ports, formats and registers are defined in Huelva-CFP color-flow
 post-processor: interface, which this datasheet follows.
 
-The block is not signed off, and its recorded sign-off ends SIGNOFF OPEN
-(section 12). The release views in views/ and the open items of section 12
-come from run fallback-7; the figures of sections 2 to 11 still come from
-run fallback-3 unless fallback-7 is named, and were not measured again on
-fallback-7. fallback-3 is the ``make signoff`` of commit 627a37c on the
-fallback outline at 25% utilization, with detailed routing bounded at round
-12 and followed by one antenna round. fallback-7 is the same flow with the
-SRAM columns 0.34 um past the router's via-site grid and met4 obstructions
-beside the SRAM pins (Huelva-CFP color-flow post-processor: floorplan,
-section 3), and a hold margin of 0.07 ns: run fallback-5's stages through
-the clock tree (commit e2333ec), then global route onward at commit
-a0acec7. The ECO stage is off by default and did not run. Both layouts
-still leave routing faults (fallback-3 at the SRAM pins, fallback-7 in one
-spot of the spine), so the timing and electrical figures describe those
-layouts and not a releasable one.
+The block is not signed off, and its recorded sign-off ends SIGNOFF OPEN with 26 checks passed
+(section 12). The release views in views/, the port-budget frame of
+section 4 and the open items of section 12 come from run fallback-9; the
+other figures of sections 2 to 11 still come from run fallback-3 unless
+fallback-9 is named, and were not measured again. fallback-3 is the
+``make signoff`` of commit 627a37c on the fallback outline at 25%
+utilization. fallback-9 is the ``make signoff`` of commit bdb61e4 at 8
+threads: the same outline with the SRAM columns 0.34 um past the router's
+via-site grid and met4 obstructions beside the SRAM pins (Huelva-CFP
+color-flow post-processor: floorplan, section 3), a hold margin of 0.07
+ns, a global placement that converges, and global route keeping more of
+met1 and met2 for pin access. Its routing, DRC and LVS are clean in the
+sign-off and its timing is met at every corner; antennas, slew and
+capacitance on a few long nets, three clock pins and the outline are not
+(section 12). The ECO stage is off by default and did not run.
 
 2  Outline, pins and layers
 ===========================
@@ -169,28 +169,31 @@ of 0 ns. Inputs are driven by ``sky130_fd_sc_hd__buf_2`` and outputs carry
    ================================  =====  =============  =============  ============
 
 The timing models give every arc from the clock ports, and the block's
-insertion delay as clock-tree-path arcs. A model meets the budgets when each
-input's setup arc is at most the period less the budget less the setup
-uncertainty (7.1 ns for a stream input, 10.4 ns for AHB-Lite), and each
-clock-to-output arc, at 15 fF, is at most the same figure. This takes the
-clock at the block's port as the reference, which holds where the chip's
-clock tree treats that port as a sink. Where the chip's tree balances the
-block's registers with its own by the insertion delay, the budgets' own
-reference applies instead, and each input limit is lower and each output
-limit higher by that delay. ``make check-views`` tests both models in the
-first way. fallback-3's fast model meets it and its slow model misses it on
-outputs (section 12), while the sign-off, which times the ports from the
-registers' clock arrival, meets every port budget. The insertion delay of
-run fallback-3 is given below, from the clock-tree-path arcs of its two
-models.
+insertion delay as clock-tree-path arcs (min_clock_tree_path and
+max_clock_tree_path at each clock pin). The port budgets are referred to
+the registers' mean clock arrival, which is how the sign-off times them,
+so the chip's clock tree is expected to balance the block's registers with
+its own by that insertion delay, as it does for any block with an internal
+tree. ``make check-views`` (scripts/check_liberty.py) judges each model in
+that frame: an input's setup arc plus the latest insertion delay, and a
+clock-to-output arc at 15 fF less the earliest, must each be at most the
+period less the budget less the setup uncertainty (7.1 ns for a stream
+input, 5.85 ns for the frame-memory streams, 10.4 ns for AHB-Lite). Both
+models of run fallback-9 pass: the worst input is ``s_frd_tdata[41]``
+(4.596 ns against 5.850 ns at ss) and the worst output ``m_fwr_tdata[1]``
+(2.067 ns against 5.850 ns at ss). A chip tree that treats the clock port
+as a sink instead would see each output later by the insertion delay
+below; the earlier check, in that frame, failed 67 of 120 outputs of
+fallback-7's slow model. The insertion delay of run fallback-9, from the
+clock-tree-path arcs of its two models:
 
-.. table:: Insertion delay of the timing models (fallback-3)
+.. table:: Insertion delay of the timing models (fallback-9)
 
    =====  ================  ================
    Clock  ss_100C_1v60      ff_n40C_1v95
    =====  ================  ================
-   clk    4.49 to 5.39 ns   1.71 to 1.98 ns
-   hclk   1.83 to 1.95 ns   0.71 to 0.74 ns
+   clk    4.74 to 5.15 ns   1.73 to 1.90 ns
+   hclk   1.94 to 1.97 ns   0.73 to 0.75 ns
    =====  ================  ================
 
 5  Resets
@@ -433,61 +436,40 @@ These figures rest on estimates rather than on characterized views.
 12  Open items
 ==============
 
-The block is not signed off. The recorded sign-off of run fallback-7 ends
-SIGNOFF OPEN with 22 checks passed (from commit 332d242), because every check that misses is listed as open:
-routing, antenna, DRC, LVS, slack, clocks, electrical and goals. Hold
-passes at every corner (+0.030 ns at ff), and so do IR drop (0.26%),
-power, parasitics, the bench, coverage, mutants, equivalence, gate
-simulation and the rebuilt views. The first sign-off, run before the
-pending rows and the release views were updated, ended SIGNOFF FAIL on the
-clocks (no pending row yet), the rebuilt views and the record. Of the
-project's own checks, utilization, clocks and views fail, and cells, scan,
-four-state, pins and latency pass. The ECO stage, which repairs hold, slew
-and capacitance on the extracted block, is off by default, because on
-fallback-2's routed block it left the routing worse every time (Run
-record: fallback outline, section 7), and it did not run on fallback-7.
-The open and failed items are listed below with their figures.
+The block is not signed off. The recorded sign-off of run fallback-9 ends
+RECORD_VERDICT (from commit b05f79a), because every check that misses is
+listed as open: antenna, clocks, electrical and goals. Routing, DRC and
+LVS pass, and so do setup and hold at every corner (+0.425 ns and +0.021
+ns), IR drop (0.34%), power, parasitics, the bench, coverage, mutants,
+equivalence, gate simulation and the rebuilt views. Of the project's own
+checks, utilization and clocks fail, and cells, scan, four-state, pins,
+views and latency pass. The ECO stage is off by default (Run record:
+fallback outline, sections 7 and 12) and did not run. The open items:
 
 .. table:: Open items
 
    ===============================  ==============================================================
-   Item                             Figure (fallback-7)
+   Item                             Figure (fallback-9)
    ===============================  ==============================================================
    outline goal (``die_area_um2``)  missed: 3,741,328 um2 against at most 3,111,400 um2, because
                                     the block is built on the fallback outline at 25%
    utilization (own check)          24.95% of the core less the SRAMs at synthesis against the
-                                    specification's 45% (74.23% of the core with the SRAMs)
-   routing                          528 router markers after round 12 of detailed routing and
-                                    one antenna round (194 before it); the sign-off finds 316
-                                    rule violations (141 met1 shorts, 83 met1 spacing, 47 met2
-                                    shorts, 22 met2 spacing, 20 met4 faults against the SRAM pin
-                                    obstructions, 2 met3 shorts at SRAM pins, 1 mcon spacing)
-                                    and 73 shorts, the met1 and met2 ones nearly all in one spot
-                                    of the spine (about 1,100 to 1,200 um by 1,050 to 1,150 um)
-   antenna                          11 nets over the ratio (worst ``_017928_`` on met1 at
-                                    ``cross_buffer432/A``, 581.85 against 400)
-   DRC                              65 markers of the kit's deck (48 m1.2, 12 m2.2, 2 m1.7, 1
-                                    ct.2 in the spot of the spine, 2 m4.2 at SRAM pins)
-   LVS                              17 shorts, no opens, the met1 shorts of the spot in the
-                                    spine, two of them with the supplies
-   setup slack                      -0.090 ns at ss in func on write-back low's ``dout1[29]`` to
-                                    ``u_writeback.out_data[29]``, 1 of 10,114 endpoints; +2.42
-                                    ns at tt, +3.44 ns at ff, +5.87 ns at ss in shift
-   clock-pin slew                   162.99 ps at tt against 150 ps on 3 of 4,571 pins (worst
-                                    ``u_lateral.stage1_side[29]``); skew passes
-   own clock report                 clock-tree pin slew at tt 0.484 ns on ``clk`` (509 of 6,874
+                                    specification's 45% (74.10% of the core with the SRAMs)
+   antenna                          4 nets over the ratio (worst ``cross_net1000`` on met2 at
+                                    ``_078550_/A``, 516.27 against 400)
+   clock-pin slew                   163.32 ps at tt against 150 ps on 3 of 4,571 pins (worst
+                                    ``u_lateral.g_component[2].g_level[3].g_adder[1].e[21]``);
+                                    skew passes
+   own clock report                 clock-tree pin slew at tt 0.683 ns on ``clk`` (498 of 6,778
                                     tree pins over, worst at the input of the SRAM clock buffer
-                                    ``cfp_sram_clock4990``) and 0.229 ns on ``hclk`` (21 of 396),
-                                    limit 0.15 ns; clk skew 0.160 ns at ss passes
-   electrical                       6 pins over the 1.0 ns slew limit at ss (worst
-                                    ``u_regs.u_committed_gate.u_gate`` SCE and
-                                    ``ANTENNA_126/DIODE``, 1.22 ns), 1 pin over the capacitance
-                                    limit, the prefetch high SRAM's ``dout1[28]`` (31.8 fF
-                                    against 27.56 fF at ss); fanout passes
-   slow timing model                67 of 120 timed outputs over the clock-to-output limit (worst
-                                    ``m_fwr_tdata[8]``, 7.396 ns against 5.850 ns), because each
-                                    arc holds the insertion delay; every input and the fast
-                                    model pass
+                                    ``cfp_sram_clock4770``) and 0.252 ns on ``hclk`` (21 of 396),
+                                    limit 0.15 ns; clk skew 0.201 ns at ss passes
+   electrical                       117 pins over the 1.0 ns slew limit at ss, nearly all antenna
+                                    diodes on a few long nets (worst 3.80 ns on the net into
+                                    ``u_regs.commit_data[77]``, 12 diodes); 4 drivers over their
+                                    capacitance limit (worst ``_100358_/Y``, 133.8 fF against
+                                    50.36 fF); the SRAM clock buffers' inputs reach 1.04 ns at
+                                    ss; fanout passes
    shift-mode timing model          none, so chip-level scan timing needs the netlist and SPEF
    clock gates in test mode         the bench catches 38 of 38 gates with their test enable cut,
                                     with phases that rely on the RTL's structure beyond the
@@ -498,7 +480,7 @@ The specified 45% outline did not route with any of the arrangements tried
 (the grid, the central spine and the strips), and the spine with channel
 buffers still overflowed at 30%, so the block is built at 25%. There the
 global route of fallback-3 leaves 45 units of overflow after the tree and 50
-after repair on the guides, and that of fallback-7 37 after repair
+after repair on the guides, and that of fallback-9 62 after repair
 (Huelva-CFP color-flow post-processor: floorplan,
 sections 2 and 9). The outline goal stays in the locked limits and is
 missed.

@@ -1,15 +1,15 @@
 name,figure,value
 cfp,bench_pixels_per_cycle,1
-cfp,cell_area_um2,439351
+cfp,cell_area_um2,434858
 cfp,core_area_um2,3.65862e+06
 cfp,die_area_um2,3.74133e+06
-cfp,excepted_endpoints,1284
+cfp,excepted_endpoints,1322
 cfp,exceptions,14
-cfp,hold_slack_ns,0.030057
+cfp,hold_slack_ns,0.020934
 cfp,max_delays_ns,12.5
 cfp,period_ns,12.5
-cfp,power_mw,160.389
-cfp,setup_slack_ns,-0.090457
+cfp,power_mw,159.505
+cfp,setup_slack_ns,0.425
 cfp,synth_cells,50283
-cfp,timed_endpoints,21784
-cfp,wire_length_um,2.45772e+06
+cfp,timed_endpoints,21803
+cfp,wire_length_um,2.38154e+06
