@@ -437,7 +437,7 @@ These figures rest on estimates rather than on characterized views.
 ==============
 
 The block is not signed off. The recorded sign-off of run fallback-9 ends
-RECORD_VERDICT (from commit b05f79a), because every check that misses is
+SIGNOFF OPEN with 26 checks passed (from commit b05f79a), because every check that misses is
 listed as open: antenna, clocks, electrical and goals. Routing, DRC and
 LVS pass, and so do setup and hold at every corner (+0.425 ns and +0.021
 ns), IR drop (0.34%), power, parasitics, the bench, coverage, mutants,
