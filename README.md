@@ -81,7 +81,10 @@ and described in `runs/*.rst`, the fallback outline and its runs in
   repairs slew once more after the antenna repair (flow/global_route.tcl,
   commit ad97399); on fallback-9's tree the diodes had left 512 slew
   faults on the guides. No run with it had reached the sign-off when these
-  figures were written.
+  figures were written. The diodes gather on long two-pin nets (229 nets
+  with three or more, up to 30 on a 667 um clock-gate enable), so
+  splitting such nets with buffers before the antenna repair is the next
+  step (runs fallback, section 12).
 * 3 clock pins exceed 150 ps at tt (163.32 ps), and the own clock report,
   which judges every pin of the tree against 150 ps at tt, fails
   (fallback-9: 0.683 ns for clk, 498 of 6,778 tree pins over; 0.252 ns for
