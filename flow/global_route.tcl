@@ -52,29 +52,6 @@ if { $repaired } {
 # macros are repaired too. A ratio margin of 30% leaves room for the
 # detours that detailed routing adds.
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
-
-# The diodes load the nets that the repair above had left within the
-# slew limit: on fallback-8, 41 diodes on one net behind a wire buffer and
-# two on a clock trunk put 43 diode pins over 1.0 ns at ss in the
-# sign-off. Nets over the limit after the diodes are repaired once more,
-# and the antennas of the changed nets checked again.
-estimate_parasitics -global_routing
-utl::info FLW 952 "global_route.tcl: after the antenna repair [cfp_violations]"
-if { $::env(CFP_GRT_REPAIR_DESIGN) && [sta::max_slew_violation_count] > 0 } {
-  # After the antenna repair's incremental routes the resizer refuses the
-  # global-route parasitics (EST-0104, inconsistent parasitics state), so
-  # this repair works on the placement estimate; the diodes' pin
-  # capacitance, which caused the faults, is exact in either.
-  estimate_parasitics -placement
-  repair_design_helper
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  global_route -allow_congestion -congestion_iterations 30 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
-  repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion
-  estimate_parasitics -global_routing
-  utl::info FLW 953 "global_route.tcl: after the second repair [cfp_violations]"
-}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
