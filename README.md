@@ -31,9 +31,11 @@ Still open: 4 antenna nets, 3 clock pins over 150 ps of slew at tt
 their capacitance limit, nearly all on a few long nets that the antenna
 repair loaded with diodes after the slew repair had run, the own clock
 report (inner tree pins), and the outline. Every open item is in
-`signoff/pending`. The commit after bdb61e4 adds a second slew repair
-after the antenna repair on the guides (flow/global_route.tcl); no run of
-it had reached the sign-off when these figures were written.
+`signoff/pending`. The flow (flow/, scripts/, constraints/) is the same
+as at commit bdb61e4; a second slew repair after the antenna repair on
+the guides was tried in run fallback-10 and taken out again, since it
+left more slew, capacitance and clock-pin faults (runs fallback, section
+12).
 
 ## Targets and results
 
@@ -77,11 +79,10 @@ and described in `runs/*.rst`, the fallback outline and its runs in
 * Electrical and antennas. The antenna repair on the guides inserted
   2,317 diodes after the slew repair had run, up to 12 on one net, so
   117 pins end over the slew limit at ss and 4 drivers over their
-  capacitance limit; 4 nets stay over the antenna ratio. The flow now
-  repairs slew once more after the antenna repair (flow/global_route.tcl,
-  commit ad97399); on fallback-9's tree the diodes had left 512 slew
-  faults on the guides. No run with it had reached the sign-off when these
-  figures were written. The diodes gather on long two-pin nets (229 nets
+  capacitance limit; 4 nets stay over the antenna ratio. A second slew
+  repair after the antenna repair (fallback-10) brought the antenna nets
+  to 1 but left 122 slew and 9 capacitance pins and 9 clock pins over
+  150 ps, and was taken out. The diodes gather on long two-pin nets (229 nets
   with three or more, up to 30 on a 667 um clock-gate enable), so
   splitting such nets with buffers before the antenna repair is the next
   step (runs fallback, section 12).
