@@ -226,20 +226,33 @@ which the tap placer skips.
 
 Global routing uses met1 to met4 with the resource reductions below. The
 router already takes the macros, the met1 rails and the met4 straps off
-the tracks, so the reductions stand only for the pin access of the cells.
+the tracks, so the reductions stand for the pin access of the cells.
 They are set before global routing only, because the placer would
-otherwise read them and inflate cells.
+otherwise read them and inflate cells. Up to run fallback-8 they were
+0.20, 0.20, 0.10 and 0.10: global route then put 38% of met1 and 36% of
+met2 to use against 16% of met3 and 18% of met4, and detailed routing
+was left with met1 and met2 shorts among the pins of the densest spots of
+the spine. From fallback-9 on, met1 and met2 keep more back and met3 and
+met4 less, which took those spots from 730 faults to 22 after six rounds
+in a probe and the whole block's sign-off routing, DRC and LVS to clean
+(Run record: fallback outline, section 12). The values are CFP_GRT_ADJUST_MET1
+to _MET4 in flow/config.mk.
 
 .. table:: Global-route resource reductions
 
    =======  ===========  ==========================================
    Layer    Reduction    Reason
    =======  ===========  ==========================================
-   met1     0.20         mcon pads of the cell pins
-   met2     0.20         via landings of the cell pins
-   met3     0.10         via stacks to the met4 straps
-   met4     0.10         the same
+   met1     0.40         mcon pads and short links of the cell pins
+   met2     0.30         via landings of the cell pins
+   met3     0.05         via stacks to the met4 straps
+   met4     0.05         the same
    =======  ===========  ==========================================
+
+Global placement runs with a step coefficient of at most 1.02 (the
+placer's default is 1.05), in both of its passes: at 1.05 it diverged on
+this outline and kept a placement at about 19% overflow against the
+target of 10%, with dense spots where the routing faults later sat.
 
 5  Budgets
 ==========
