@@ -83,9 +83,11 @@ and described in `runs/*.rst`, the fallback outline and its runs in
   repair after the antenna repair (fallback-10) brought the antenna nets
   to 1 but left 122 slew and 9 capacitance pins and 9 clock pins over
   150 ps, and was taken out. The diodes gather on long two-pin nets (229 nets
-  with three or more, up to 30 on a 667 um clock-gate enable), so
-  splitting such nets with buffers before the antenna repair is the next
-  step (runs fallback, section 12).
+  with three or more, up to 30 on a 667 um clock-gate enable); a global
+  route probe with a 300 um wire limit cut the diodes from 2,317 to 971
+  but cost 2,132 buffers and 0.07 ns of setup on the guides, and short
+  nets into small gates still took up to 17, so that is the next step to
+  work out (runs fallback, section 12).
 * 3 clock pins exceed 150 ps at tt (163.32 ps), and the own clock report,
   which judges every pin of the tree against 150 ps at tt, fails
   (fallback-9: 0.683 ns for clk, 498 of 6,778 tree pins over; 0.252 ns for
