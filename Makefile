@@ -67,24 +67,33 @@ route:
 	$(CHECK_LOGS) route
 
 # Repair with extracted parasitics on the routed block, which it replaces
-# (flow/eco.tcl). Off by default (CFP_ECO = 0): on fallback-2's routed
-# block every attempt left the routing worse than it found it (1,626
-# router violations before; 8,746 with 5,317 shorts after a full global
-# route, 6,359 after round 3 with the guides kept), see runs fallback,
-# section 7. make signoff then goes from route to final without it.
-CFP_ECO ?= 0
+# (flow/eco.tcl), in CFP_ECO_ROUNDS rounds of extraction, repair and
+# routing. On fallback-2's routed block (1,626 router violations) every
+# attempt left the routing worse (runs fallback, section 7), and the stage
+# was off; on fallback-9's clean routed block, with the nets at the SRAM
+# pins left out of the repair, one round took the sign-off's slew pins at
+# ss from 117 to 58, its capacitance pins from 4 to 0 and its antenna nets
+# from 4 to 0, with routing, DRC and LVS still clean (runs fallback,
+# section 13). The pins left lay mostly on the round's own new nets,
+# which the repair had judged on the placement estimate, so a second
+# round repairs them on extracted parasitics. CFP_ECO=0 skips the stage.
+CFP_ECO        ?= 1
+CFP_ECO_ROUNDS ?= 2
 
 eco:
 	@if [ "$(CFP_ECO)" != 1 ]; then \
 	  echo "eco: not run (CFP_ECO=$(CFP_ECO)); the routed block goes to final unchanged"; \
 	  exit 0; \
 	fi; \
-	for corner in slow fast; do \
-	  CORNER=$$corner ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_eco_$$corner.spef \
-	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl \
-	    > $(LOGS)/5_4_eco_extract_$$corner.log 2>&1 || exit 1; \
+	for round in $$(seq 1 $(CFP_ECO_ROUNDS)); do \
+	  for corner in slow fast; do \
+	    CORNER=$$corner ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/5_eco_$$corner.spef \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl \
+	      > $(LOGS)/5_4_eco_extract_$${corner}_$$round.log 2>&1 || exit 1; \
+	  done; \
+	  CFP_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 	done; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
 	$(CHECK_LOGS) eco
 
 final:

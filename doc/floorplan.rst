@@ -384,6 +384,37 @@ tree's trunks too and raised the registers' latency at the slow corner
 from 5.6 to 6.8 ns, so it is not used. The balancing of the registers'
 groups then brings each SRAM pin up to the registers' mean arrival.
 
+On fallback-9 six of the feeds hung on one clkbuf_16 net (the input net
+of a leaf buffer in the spine), and its 18 pins reached 1.04 ns of slew at
+the slow corner, over the 1.0 ns limit. A feed longer than 400 um
+(CFP_SRAM_FEED_STEP) now gets repeaters of the SRAM clock buffer's cell:
+one at the feed point, so that the tree's net carries one input pin and no
+long branch, and one every 400 um along the shortest path around the
+macros, found on a 10 um grid (CFP_SRAM_FEED_GRID) over the core less the
+macros and a grid step of halo. Each repeater adds a stage, so a feed
+that needs them is taken from the nearest ungated tree buffer of level 2
+or above (CFP_SRAM_FEED_LEVEL) instead of the nearest leaf: probes of the
+tree step on fallback-9's placement (3 threads, balancing off) gave
+
+.. table:: SRAM clock feeds, probes on fallback-9's placement (slow corner)
+
+   ===================================  ===============  ===============  ==========
+   Feeds                                Latest arrival   Median register  Balancing
+                                        (ns)             arrival (ns)     target (ns)
+   ===================================  ===============  ===============  ==========
+   unrepeated, from the nearest leaf    5.222 (an SRAM)  4.132            5.165
+   repeated, from the nearest leaf      6.063 (an SRAM)  4.091            6.118
+   repeated, from level 1 or 2, first   4.814            4.190            4.838
+   repeater at the feed point
+   ===================================  ===============  ===============  ==========
+
+The balancing target is the third pass's, with balancing on (the last row
+is run fallback-12's tree step). Fed from a leaf net, the west pair's
+upper clk1 passed five stages after the leaf level and arrived 0.8 ns
+after every register group, so that the balancing delayed all of them to
+it; from the upper levels every SRAM pin arrives before the latest
+register group (2.80 to 4.51 ns against 4.81 ns) and is delayed to it.
+
 Behind a clock gate the tree builder clusters the sinks by the leaf
 buffer's load rather than by distance. On fallback-2 a leaf reached sinks
 up to 2 mm away (282 sinks over 150 um from their leaf buffer), and the
@@ -393,7 +424,13 @@ leaf nets. flow/cts.tcl therefore gives each group of sinks further than
 cell at the group's centre, fed from the leaf buffer's input net, so that
 it is a sibling at the same depth. On fallback-2's placement this moved
 277 sinks to 93 new leaf buffers and left 11 sinks between 150 and 156 um
-after legalisation.
+after legalisation. The tree builder names its leaf nets in two ways
+(clknet_N_N__leaf_ and clknet_leaf_N_), and until fallback-9 only the
+first was split: fallback-9's three clock pins over 150 ps at the typical
+corner (163.32 ps) lay on clknet_leaf_44_u_lateral.stage1_clock, whose
+leaf buffer reached three of its four sinks up to 486 um away. Both are
+split since; on fallback-9's placement 371 sinks then moved to 101 new
+leaf buffers (357 to 88 before).
 
 9  Arrangements compared
 ========================

@@ -189,15 +189,24 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl
 # 17, 193 after 18, nearly all met1 faults in two spots of the spine,
 # while each round from 13 on spent 5 to over 20 minutes on one worker in
 # those spots. Rounds after 12 gain little for their time, so the bound is
-# 12 again. Antennas are repaired on the guides and once more after it.
+# 12 again. Antennas are repaired on the guides and after it, in up to
+# three rounds of repair and detailed routing: fallback-9's one round (54
+# nets, 64 diodes, 6.6 minutes of routing) left 4 nets over the ratio.
 export DETAILED_ROUTE_END_ITERATION ?= 12
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 3
 export SKIP_REPORT_METRICS  ?= 0
 # Router runs again after DRT-1231 in the ECO stage (flow/eco.tcl)
 export CFP_ECO_ROUTE_RETRIES ?= 3
-# Slew and capacitance margin of the ECO stage's repair (percent)
-export CFP_ECO_MARGIN ?= 5
+# Slew and capacitance margin of the ECO stage's repair (percent). The
+# nets that a round adds are judged on the placement estimate: at 5% the
+# first round on fallback-9's routed block left a new 21-pin net at 1.20 ns
+# of slew at ss once routed, so the margin is that of the flow's repair.
+export CFP_ECO_MARGIN ?= 20
+# Hold margin of the ECO stage (ns); setup is repaired only below zero
+export CFP_ECO_HOLD_MARGIN ?= 0.01
+# Rounds of antenna repair and routing after the ECO's detailed routing
+export CFP_ECO_ANTENNA_ROUNDS ?= 3
 
 # The final report's drop analysis names the block's own supplies, at the
 # slow corner's 1.60 V

@@ -18,3 +18,12 @@ export CFP_SRAM_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 # buffer of their own (flow/cts.tcl); empty for none
 export CFP_CTS_LEAF_REACH ?= 150
 
+
+# Repeaters on each SRAM clock feed longer than this (um), of the SRAM
+# clock buffer's cell, along a path around the macros found on a grid of
+# CFP_SRAM_FEED_GRID um (flow/cts.tcl); empty for none
+export CFP_SRAM_FEED_STEP ?= 400
+export CFP_SRAM_FEED_GRID ?= 10
+# A feed that needs repeaters comes from the nearest tree buffer of this
+# level or above (clkbuf_1_*, clkbuf_2_*)
+export CFP_SRAM_FEED_LEVEL ?= 2

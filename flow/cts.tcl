@@ -298,19 +298,35 @@ proc cfp_attach_sram_clocks {detached cell} {
     set box [$iterm getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    # The nearest ungated tree buffer; for a feed that needs repeaters,
+    # the nearest of the upper levels (CFP_SRAM_FEED_LEVEL and above), so
+    # that the repeaters stand for the levels below it: fed from a leaf
+    # net, the west pair's upper clk1 arrived 0.8 ns after the latest
+    # register group at the slow corner and set the balancing's target.
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
-      if { ![cfp_ungated $leaf $port_net] } {
-        continue
+    foreach upper {0 1} {
+      foreach leaf $leaves {
+        if { $upper && !([regexp {^clkbuf_([0-9]+)_} [$leaf getName] match level]
+                         && $level <= $::env(CFP_SRAM_FEED_LEVEL)) } {
+          continue
+        }
+        if { ![cfp_ungated $leaf $port_net] } {
+          continue
+        }
+        set leaf_box [$leaf getBBox]
+        set distance [expr { abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x)
+                             + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y) }]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $leaf
+          set best_distance $distance
+        }
       }
-      set leaf_box [$leaf getBBox]
-      set distance [expr { abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x)
-                           + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y) }]
-      if { $best eq "" || $distance < $best_distance } {
-        set best $leaf
-        set best_distance $distance
+      if { $upper || $::env(CFP_SRAM_FEED_STEP) eq "" || $best eq ""
+           || $best_distance <= $::env(CFP_SRAM_FEED_STEP) * $dbu } {
+        break
       }
+      set best ""
     }
     if { $best eq "" } {
       utl::error FLW 941 "cts.tcl: no ungated tree buffer of $port_net for [[$iterm getInst] getName]"
@@ -321,14 +337,152 @@ proc cfp_attach_sram_clocks {detached cell} {
     set inst_name [[$iterm getInst] getName]
     # The database keeps the netlist's escaped brackets in the name.
     set pin [get_pins $inst_name/[[$iterm getMTerm] getName]]
-    insert_buffer -buffer_cell $cell -load_pins $pin \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name cfp_sram_clock -net_name cfp_sram_clock_net
+      -buffer_name cfp_sram_clock -net_name cfp_sram_clock_net]
     incr count
-    utl::info FLW 942 [format "cts.tcl: %s/%s from the net of %s, %.0f um away" \
-      $inst_name [[$iterm getMTerm] getName] [$best getName] [expr { $best_distance / double($dbu) }]]
+    set leaf_box [$best getBBox]
+    set repeaters [cfp_sram_feed_repeaters $buffer \
+      [expr { ([$leaf_box xMin] + [$leaf_box xMax]) / 2.0 / $dbu }] \
+      [expr { ([$leaf_box yMin] + [$leaf_box yMax]) / 2.0 / $dbu }] \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $cell]
+    utl::info FLW 942 [format "cts.tcl: %s/%s from the net of %s, %.0f um away, %d repeaters" \
+      $inst_name [[$iterm getMTerm] getName] [$best getName] [expr { $best_distance / double($dbu) }] \
+      $repeaters]
   }
   return $count
+}
+
+# ---------------------------------------------------------------------------
+# Repeaters on the SRAM clock feeds
+# ---------------------------------------------------------------------------
+# The SRAM clock buffers of the outer columns lie up to 1.6 mm from the
+# tree buffer whose input net feeds them (run fallback-9: 1,605 um for the
+# west pair's upper clk1), and six of them hung on one clkbuf_16 net, whose
+# pins reached 1.04 ns of slew at the slow corner. Each feed longer than
+# CFP_SRAM_FEED_STEP gets repeaters of the SRAM clock buffer's cell at that
+# spacing along the shortest path around the macros, found on a grid of
+# CFP_SRAM_FEED_GRID um over the core less the macros and their halo.
+proc cfp_feed_grid {} {
+  set block [ord::get_db_block]
+  set dbu  [$block getDbUnitsPerMicron]
+  set step $::env(CFP_SRAM_FEED_GRID)
+  set core [$block getCoreArea]
+  set x0 [expr { [$core xMin] / double($dbu) }]
+  set y0 [expr { [$core yMin] / double($dbu) }]
+  set nx [expr { int(([$core xMax] - [$core xMin]) / double($dbu) / $step) }]
+  set ny [expr { int(([$core yMax] - [$core yMin]) / double($dbu) / $step) }]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [$box xMin] / double($dbu) - $step }] [expr { [$box yMin] / double($dbu) - $step }] \
+                          [expr { [$box xMax] / double($dbu) + $step }] [expr { [$box yMax] / double($dbu) + $step }]]
+    }
+  }
+  set ::cfp_feed_free [dict create]
+  for { set i 0 } { $i < $nx } { incr i } {
+    set x [expr { $x0 + ($i + 0.5) * $step }]
+    for { set j 0 } { $j < $ny } { incr j } {
+      set y [expr { $y0 + ($j + 0.5) * $step }]
+      set free 1
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1 } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        dict set ::cfp_feed_free "$i,$j" 1
+      }
+    }
+  }
+  set ::cfp_feed_origin [list $x0 $y0 $nx $ny]
+}
+
+# The free grid cell nearest to a point (um)
+proc cfp_feed_cell {x y} {
+  lassign $::cfp_feed_origin x0 y0 nx ny
+  set step $::env(CFP_SRAM_FEED_GRID)
+  set ci [expr { int(($x - $x0) / $step) }]
+  set cj [expr { int(($y - $y0) / $step) }]
+  for { set r 0 } { $r < 20 } { incr r } {
+    for { set i [expr { $ci - $r }] } { $i <= $ci + $r } { incr i } {
+      for { set j [expr { $cj - $r }] } { $j <= $cj + $r } { incr j } {
+        if { [dict exists $::cfp_feed_free "$i,$j"] } {
+          return [list $i $j]
+        }
+      }
+    }
+  }
+  utl::error FLW 944 "cts.tcl: no free grid cell near $x $y"
+}
+
+# Shortest grid path between two points (um), breadth first
+proc cfp_feed_path {xs ys xt yt} {
+  lassign $::cfp_feed_origin x0 y0 nx ny
+  set step $::env(CFP_SRAM_FEED_GRID)
+  lassign [cfp_feed_cell $xs $ys] si sj
+  lassign [cfp_feed_cell $xt $yt] ti tj
+  set from [dict create "$si,$sj" ""]
+  set queue [list [list $si $sj]]
+  set head 0
+  set found 0
+  while { $head < [llength $queue] } {
+    lassign [lindex $queue $head] i j
+    incr head
+    if { $i == $ti && $j == $tj } {
+      set found 1
+      break
+    }
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set key "[expr { $i + $di }],[expr { $j + $dj }]"
+      if { [dict exists $::cfp_feed_free $key] && ![dict exists $from $key] } {
+        dict set from $key "$i,$j"
+        lappend queue [list [expr { $i + $di }] [expr { $j + $dj }]]
+      }
+    }
+  }
+  if { !$found } {
+    utl::error FLW 945 "cts.tcl: no path around the macros from $xs $ys to $xt $yt"
+  }
+  set path {}
+  for { set key "$ti,$tj" } { $key ne "" } { set key [dict get $from $key] } {
+    lassign [split $key ,] i j
+    set path [linsert $path 0 [list [expr { $x0 + ($i + 0.5) * $step }] [expr { $y0 + ($j + 0.5) * $step }]]]
+  }
+  return $path
+}
+
+# Repeaters in front of one SRAM clock buffer, fed from a point (um)
+proc cfp_sram_feed_repeaters {buffer xs ys xt yt cell} {
+  set spacing $::env(CFP_SRAM_FEED_STEP)
+  if { $spacing eq "" || abs($xt - $xs) + abs($yt - $ys) <= $spacing } {
+    return 0
+  }
+  if { ![info exists ::cfp_feed_free] } {
+    cfp_feed_grid
+  }
+  set path [cfp_feed_path $xs $ys $xt $yt]
+  set step $::env(CFP_SRAM_FEED_GRID)
+  set length [expr { ([llength $path] - 1) * $step }]
+  set count [expr { int(ceil($length / double($spacing))) - 1 }]
+  # Repeaters at equal spacing from the feed, and one at the feed itself,
+  # so that the tree's net carries one input pin and no long branch (fed
+  # straight from the upper levels, the six long feeds of the west pair
+  # moved the median register arrival 0.25 ns later at the slow corner).
+  # They are inserted from the SRAM end back, each in front of the one
+  # after it.
+  set load [get_pins -of_objects $buffer -filter "direction==input"]
+  for { set k $count } { $k >= 0 } { incr k -1 } {
+    set index [expr { int(round($k * $length / ($count + 1) / $step)) }]
+    lassign [lindex $path $index] x y
+    set repeater [insert_buffer -buffer_cell $cell -load_pins $load -location [list $x $y] \
+      -buffer_name cfp_sram_feed -net_name cfp_sram_feed_net]
+    set load [get_pins -of_objects $repeater -filter "direction==input"]
+  }
+  return [expr { $count + 1 }]
 }
 
 # ---------------------------------------------------------------------------
@@ -342,7 +496,11 @@ proc cfp_attach_sram_clocks {detached cell} {
 # CFP_CTS_LEAF_REACH from their leaf buffer gets a buffer of the same cell
 # at the group's centre, fed from the leaf buffer's own input net, so that
 # it is a sibling at the same depth of the tree. The balancing after it
-# evens out what is left.
+# evens out what is left. The tree builder names its leaf nets two ways,
+# clknet_N_N__leaf_ and clknet_leaf_N_; until run fallback-9 only the first
+# was split, and the three clock pins over 150 ps at the typical corner
+# lay on one of the second kind (clknet_leaf_44_u_lateral.stage1_clock,
+# 3 of its 4 sinks up to 486 um from the leaf buffer).
 proc cfp_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -358,7 +516,7 @@ proc cfp_split_far_sinks {reach} {
   set moved 0
   set nets {}
   foreach net [$block getNets] {
-    if { [regexp {^clknet_[0-9]+_[0-9]+__leaf_} [$net getName]] } {
+    if { [regexp {^clknet_([0-9]+_[0-9]+__)?leaf_} [$net getName]] } {
       lappend nets $net
     }
   }

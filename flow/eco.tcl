@@ -6,6 +6,9 @@ load_design 5_route.odb 5_route.sdc
 source $::env(CFP_FLOW_DIR)/pre_global_route.tcl
 
 set block [ord::get_db_block]
+# Round of the stage (make eco runs CFP_ECO_ROUNDS of them), for the
+# report names
+set round $::env(CFP_ECO_ROUND)
 
 # ---------------------------------------------------------------------------
 # Extracted parasitics of both corners (make eco extracts them first)
@@ -22,7 +25,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CFP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(CFP_FLOW_DIR)/timing_report.tcl
-cfp_timing_report 5_eco_before
+cfp_timing_report 5_eco_${round}_before
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -51,9 +54,45 @@ global_route -start_incremental -allow_congestion
 # capacitance margins here, so that fewer nets lose their wires.
 set ::env(SLEW_MARGIN) $::env(CFP_ECO_MARGIN)
 set ::env(CAP_MARGIN)  $::env(CFP_ECO_MARGIN)
+proc cfp_eco_violations { } {
+  return [format "%d slew, %d capacitance, setup %.3f ns, hold %.3f ns" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [worst_slack -max] [worst_slack -min]]
+}
+utl::info FLW 962 "eco.tcl: before repair [cfp_eco_violations]"
+# The nets at the SRAM pins are left as they are. The flow's earlier
+# stages hold the SRAM inputs to the run-time view's 0.06 ns, which no
+# approved driver meets at the slow corner over a routed wire (see the
+# SDC), and the sign-off holds them to the design's 1.0 ns. On
+# fallback-9's routed block the repair found 434 slew faults at its margin
+# with these nets and 18 without them; with them it inserted 346 buffers
+# in 448 nets, 751 nets lost their wires and detailed routing ended at 222
+# faults, many of them at SRAM pins; without them 22 buffers in 32 nets,
+# 103 nets routed again and no fault left (runs fallback, section 13).
+set sram_nets {}
+set seen [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *]] {
+  set net [$pin net]
+  if { $net ne "NULL" && ![dict exists $seen [get_full_name $net]] } {
+    dict set seen [get_full_name $net] 1
+    lappend sram_nets $net
+  }
+}
+set_dont_touch $sram_nets
+utl::info FLW 964 "eco.tcl: [llength $sram_nets] nets at the SRAM pins left out of the repair"
 repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+unset_dont_touch $sram_nets
+# Timing is repaired only where the extracted block misses it, with the
+# sign-off's own bar (no margin), so that a met block keeps its wires.
+set ::env(SETUP_SLACK_MARGIN) 0.0
+set ::env(HOLD_SLACK_MARGIN)  $::env(CFP_ECO_HOLD_MARGIN)
+if { [worst_slack -max] < 0.0 } {
+  repair_timing_helper -setup
+}
+if { [worst_slack -min] < $::env(CFP_ECO_HOLD_MARGIN) } {
+  repair_timing_helper -hold
+}
+utl::info FLW 963 "eco.tcl: after repair [cfp_eco_violations]"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -94,12 +133,12 @@ dict for {name net} $touched {
 utl::info FLW 960 "eco.tcl: [dict size $touched] nets routed again"
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
 # ---------------------------------------------------------------------------
 # Detailed routing, antennas and fill
 # ---------------------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 
 # On the routed block the router can stop with DRT-1231 (a pin without an
@@ -135,12 +174,17 @@ proc cfp_eco_route { route_args } {
   error "eco.tcl: detailed_route stopped with DRT-1231 after $::env(CFP_ECO_ROUTE_RETRIES) retries"
 }
 
-cfp_eco_route $route_args
-if { [check_antennas] } {
+# A round that changed nothing leaves the wires as they are.
+if { [dict size $touched] > 0 } {
+  cfp_eco_route $route_args
+}
+# Rerouted nets can break the antenna rule again: repair and route again,
+# at most CFP_ECO_ANTENNA_ROUNDS times.
+for { set round 0 } { $round < $::env(CFP_ECO_ANTENNA_ROUNDS) && [check_antennas] } { incr round } {
   repair_antennas -allow_congestion
   cfp_eco_route $route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
