@@ -47,6 +47,15 @@ remove_fillers
 # gave every net new guides apart from its wires, and detailed routing
 # was left with 5,317 shorts.)
 global_route -start_incremental -allow_congestion
+# On a block that an earlier round wrote, the incremental start leaves the
+# estimator's state apart from the parasitics read above, and the repair
+# then stops with EST-0104 (inconsistent parasitics state; run
+# fallback-12, second round). The estimate and both SPEF files are read
+# again after it.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+}
 
 # On the extracted block the repair needs little margin: every routed net
 # has its real parasitics, and each net that the repair adds or changes is
