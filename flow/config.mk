@@ -205,6 +205,13 @@ export CFP_ECO_ROUTE_RETRIES ?= 3
 export CFP_ECO_MARGIN ?= 20
 # Hold margin of the ECO stage (ns); setup is repaired only below zero
 export CFP_ECO_HOLD_MARGIN ?= 0.01
+# Global-route capacity reduction of the ECO stage on met1 to met4 (empty:
+# the flow's, CFP_GRT_ADJUST_MET1 to 4). With the flow's reductions the
+# ECO's global route took changed nets the long way round full spots
+# (fallback-12: a 30 um net over 739 um, setup -0.298 ns and 40 slew pins
+# at ss); the few changed nets now see the layers at 0.10 (runs fallback,
+# section 13).
+export CFP_ECO_GRT_ADJUST ?= 0.10
 # Rounds of antenna repair and routing after the ECO's detailed routing
 export CFP_ECO_ANTENNA_ROUNDS ?= 3
 

@@ -4,6 +4,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(CFP_FLOW_DIR)/pre_global_route.tcl
+# The ECO's global route places only the nets that lost their wires, among
+# the guides of all others. Where the block's route left a spot full, the
+# flow's capacity reductions make the router take such a net the long way
+# round (fallback-12's second round routed a 30 um net over 739 um, which
+# gave a nand2_1 169 fF and the worst setup path -0.298 ns at ss); with
+# CFP_ECO_GRT_ADJUST the reductions on every layer are set to that value
+# instead, so that the few changed nets take their short way and detailed
+# routing fits them in.
+if { $::env(CFP_ECO_GRT_ADJUST) ne "" } {
+  foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer $::env(CFP_ECO_GRT_ADJUST)
+  }
+}
 
 set block [ord::get_db_block]
 # Round of the stage (make eco runs CFP_ECO_ROUNDS of them), for the
