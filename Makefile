@@ -75,10 +75,13 @@ route:
 # ss from 117 to 58, its capacitance pins from 4 to 0 and its antenna nets
 # from 4 to 0, with routing, DRC and LVS still clean (runs fallback,
 # section 13). The pins left lay mostly on the round's own new nets,
-# which the repair had judged on the placement estimate, so a second
-# round repairs them on extracted parasitics. CFP_ECO=0 skips the stage.
+# which the repair had judged on the placement estimate, so a later
+# round repairs them on extracted parasitics; after two rounds on
+# fallback-12's routed block 38 slew pins at ss were left on the second
+# round's nets (fallback-14), so there are three. CFP_ECO=0 skips the
+# stage.
 CFP_ECO        ?= 1
-CFP_ECO_ROUNDS ?= 2
+CFP_ECO_ROUNDS ?= 3
 
 eco:
 	@if [ "$(CFP_ECO)" != 1 ]; then \

@@ -82,7 +82,7 @@ proc cfp_eco_violations { } {
     [worst_slack -max] [worst_slack -min]]
 }
 utl::info FLW 962 "eco.tcl: before repair [cfp_eco_violations]"
-# The nets at the SRAM pins are left as they are. The flow's earlier
+# The nets into the SRAM inputs are left as they are. The flow's earlier
 # stages hold the SRAM inputs to the run-time view's 0.06 ns, which no
 # approved driver meets at the slow corner over a routed wire (see the
 # SDC), and the sign-off holds them to the design's 1.0 ns. On
@@ -91,9 +91,12 @@ utl::info FLW 962 "eco.tcl: before repair [cfp_eco_violations]"
 # in 448 nets, 751 nets lost their wires and detailed routing ended at 222
 # faults, many of them at SRAM pins; without them 22 buffers in 32 nets,
 # 103 nets routed again and no fault left (runs fallback, section 13).
+# Those figures left out the SRAM outputs' nets too; fallback-14 then
+# kept one SRAM output over its capacitance limit (dout1[20], 29.45 fF
+# against 27.56 fF), so the outputs' nets are repaired.
 set sram_nets {}
 set seen [dict create]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *]] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *] -filter "direction==input"] {
   set net [$pin net]
   if { $net ne "NULL" && ![dict exists $seen [get_full_name $net]] } {
     dict set seen [get_full_name $net] 1
@@ -101,7 +104,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *
   }
 }
 set_dont_touch $sram_nets
-utl::info FLW 964 "eco.tcl: [llength $sram_nets] nets at the SRAM pins left out of the repair"
+utl::info FLW 964 "eco.tcl: [llength $sram_nets] nets into the SRAM inputs left out of the repair"
 repair_design_helper
 unset_dont_touch $sram_nets
 # Timing is repaired only where the extracted block misses it, with the
