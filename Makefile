@@ -77,11 +77,13 @@ route:
 # section 13). The pins left lay mostly on the round's own new nets,
 # which the repair had judged on the placement estimate, so a later
 # round repairs them on extracted parasitics; after two rounds on
-# fallback-12's routed block 38 slew pins at ss were left on the second
-# round's nets (fallback-14), so there are three. CFP_ECO=0 skips the
-# stage.
+# fallback-12's routed block 37 slew pins at ss were left on the second
+# round's nets (fallback-14), 20 after a third, on drivers that global
+# routing had taken the long way round, which a fourth round with a
+# buffer beside each such driver took up (fallback-16; runs fallback,
+# section 13). CFP_ECO=0 skips the stage.
 CFP_ECO        ?= 1
-CFP_ECO_ROUNDS ?= 3
+CFP_ECO_ROUNDS ?= 4
 
 eco:
 	@if [ "$(CFP_ECO)" != 1 ]; then \

@@ -212,6 +212,9 @@ export CFP_ECO_HOLD_MARGIN ?= 0.01
 # at ss); the few changed nets now see the layers at 0.10 (runs fallback,
 # section 13).
 export CFP_ECO_GRT_ADJUST ?= 0.10
+# Buffer that the ECO puts beside a driver which its repair leaves over a
+# limit (flow/eco.tcl)
+export CFP_ECO_DRIVE_BUFFER ?= sky130_fd_sc_hd__buf_8
 # Rounds of antenna repair and routing after the ECO's detailed routing
 export CFP_ECO_ANTENNA_ROUNDS ?= 3
 

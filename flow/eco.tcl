@@ -106,6 +106,57 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *
 set_dont_touch $sram_nets
 utl::info FLW 964 "eco.tcl: [llength $sram_nets] nets into the SRAM inputs left out of the repair"
 repair_design_helper
+
+# The repair sizes a driver and buffers along the pins' Steiner tree, so a
+# net that global routing took the long way round keeps its slew when its
+# driver is already the largest of its kind: on fallback-14 the nand4_4
+# _079754_ drove 885 um of wire to pins 108 um apart at 1.43 ns after two
+# rounds. A driver still over its slew or capacitance limit at the
+# repair's margin gets a strong buffer (CFP_ECO_DRIVE_BUFFER) beside it,
+# which takes over the net's loads and wire.
+proc cfp_eco_violating_drivers { sram_nets } {
+  set margin [expr { 1.0 - $::env(CFP_ECO_MARGIN) / 100.0 }]
+  set skip [dict create]
+  foreach net $sram_nets {
+    dict set skip [get_full_name $net] 1
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line match name limit actual slack] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [dict exists $skip [get_full_name $net]] } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    # Port nets and the clock tree's nets are left alone.
+    if { [llength $driver] != 1
+         || [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [get_property [get_cells -of_objects $driver] ref_name]] } {
+      continue
+    }
+    dict set drivers [get_full_name $net] $driver
+  }
+  return $drivers
+}
+set drive_count 0
+set block_dbu [$block getDbUnitsPerMicron]
+dict for {net_name driver} [cfp_eco_violating_drivers $sram_nets] {
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $block_dbu }] \
+                     [expr { ([$box yMin] + [$box yMax]) / 2.0 / $block_dbu }]]
+  insert_buffer -buffer_cell $::env(CFP_ECO_DRIVE_BUFFER) -net [get_nets $net_name] \
+    -location $location -buffer_name cfp_eco_drive -net_name cfp_eco_drive_net
+  incr drive_count
+}
+utl::info FLW 966 "eco.tcl: $drive_count drivers over a limit after the repair got a $::env(CFP_ECO_DRIVE_BUFFER)"
 unset_dont_touch $sram_nets
 # Timing is repaired only where the extracted block misses it, with the
 # sign-off's own bar (no margin), so that a met block keeps its wires.

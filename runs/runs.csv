@@ -66,3 +66,7 @@ fallback-7,spine,"final (GDS, full sign-off)",-0.090,-0.090,3.438,0.030,-0.049,3
 fallback-8,spine,"final (GDS, full sign-off)",0.386,0.000,3.733,0.040,0.239,44,47,432330,58497,"make signoff at 8 threads in a fresh clone of commit 4709e3d (global placement step coefficient 1.02 in both placements, so that the placer converges to 10% overflow); global route 47 units of overflow after the tree and 44 after repair, setup -0.136 ns there; detailed routing 150 violations after round 12, 356 after the antenna round (68 nets, 84 diodes); sign-off (its own run, with fallback-7's views and record): 191 rule violations, 37 shorts, 47 DRC markers, 18 LVS shorts, 11 antenna nets, setup +0.386 ns at ss, hold +0.040 ns at ff, clock-pin slew 162.73 ps at tt, 58 slew pins (worst 1.328 ns; 43 of them antenna diodes, 41 on one net behind a wire buffer), no capacitance pin; setup and hold are the sign-off's worst over all corners; sram read slack at global route; drc is the kit deck's marker count (runs fallback, section 12)"
 fallback-9,spine,"final (GDS, full sign-off)",0.425,0.000,3.762,0.021,0.180,62,0,434858,59384,"make signoff at 8 threads in a fresh clone of commit bdb61e4 (fallback-8's flow with global-route reductions 0.40, 0.30, 0.05, 0.05 on met1 to met4), 80 minutes; stages through the clock tree equal to fallback-8's; global route 62 units of overflow after repair, setup -0.246 ns there; detailed routing 40 violations after round 12 (30 minutes), 40 after the antenna round (54 nets, 64 diodes); sign-off: 0 rule violations, no short, 0 DRC markers, no LVS short, 4 antenna nets, setup +0.425 ns at ss, hold +0.021 ns at ff, clock-pin slew 163.32 ps at tt, 117 slew pins (antenna diodes on long nets, worst 3.80 ns) and 4 capacitance pins; setup and hold are the sign-off's worst over all corners; sram read slack at global route; drc is the kit deck's marker count (runs fallback, section 12)"
 fallback-10,spine,"final (GDS, full sign-off)",0.155,0.000,3.662,0.025,0.053,47,0,440131,60448,"fallback-9's database after the tree, then make groute route eco final views and the sign-off at commit ad97399 at 7 threads (a second slew repair on the placement estimate after the antenna repair on the guides, then global route and two antenna rounds again); global route: 512 slew faults after the first antenna repair, 347 buffers, 738 more diodes (3,055 in all), 47 units of overflow, setup -0.344 ns; detailed routing 0 violations after round 12 and after the antenna round (38 nets, 43 diodes); sign-off (its own run, with fallback-7's views and record): 0 rule violations, 0 DRC markers, no LVS short, 1 antenna net, setup +0.155 ns at ss, hold +0.025 ns at ff, clock-pin slew 169.64 ps at tt on 9 pins, 122 slew pins (worst 2.48 ns) and 9 capacitance pins; not taken (commit ed5bed3 takes the change out); sram read slack at global route (runs fallback, section 12)"
+fallback-12,spine,"final (GDS, full sign-off)",-0.298,-0.723,3.764,0.018,,71,0,436530,59514,"fallback-9's placement, then make cts groute route at 8 threads at commit fb21a51 (repeaters on the SRAM clock feeds, both leaf net names split, three antenna rounds) and the ECO stage in two rounds (the second at commit 3cf00ce), final, views and the sign-off; balancing target at ss 4.838 ns (5.206); detailed routing 30 faults, 0 antenna nets; sign-off: routing, DRC, LVS, antenna and clocks clean (clock-pin slew 106.69 ps at tt), 40 slew and 4 capacitance pins at ss, setup missed on a net that the second ECO round routed over 739 um for 30 um"
+fallback-13,spine,"detailed routing (stopped in the ECO stage)",,,,,,71,,,59407,"make signoff at 8 threads in a fresh clone of commit fb21a51; tree, global route and detailed routing equal to fallback-12's figure for figure; stopped in the ECO stage's first round"
+fallback-14,spine,"final (GDS, full sign-off)",0.343,0.000,3.763,0.015,,71,0,436516,59507,"fallback-12's routed block before its ECO, make eco final views rebuilt-views at commit 20999cd at 6 threads (the ECO's global route at 0.10 on met1 to met4), two rounds, and the sign-off; 25 checks passed, routing, DRC, LVS, antenna, clocks and slack clean; electrical open: 37 slew pins at ss on seven nets and 2 capacitance pins (one an SRAM output)"
+fallback-15,spine,"detailed routing (stopped)",,,,,,,,,,"make signoff at 8 threads in a fresh clone of commit 20999cd; stopped in detailed routing to free the cores for fallback-14's third ECO round"
