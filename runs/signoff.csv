@@ -1,15 +1,15 @@
 name,figure,value
 cfp,bench_pixels_per_cycle,1
-cfp,cell_area_um2,434858
+cfp,cell_area_um2,436673
 cfp,core_area_um2,3.65862e+06
 cfp,die_area_um2,3.74133e+06
-cfp,excepted_endpoints,1322
+cfp,excepted_endpoints,1326
 cfp,exceptions,14
-cfp,hold_slack_ns,0.020934
+cfp,hold_slack_ns,0.015692
 cfp,max_delays_ns,12.5
 cfp,period_ns,12.5
-cfp,power_mw,159.505
-cfp,setup_slack_ns,0.425
+cfp,power_mw,160.303
+cfp,setup_slack_ns,0.341537
 cfp,synth_cells,50283
-cfp,timed_endpoints,21803
-cfp,wire_length_um,2.38154e+06
+cfp,timed_endpoints,21805
+cfp,wire_length_um,2.40015e+06
