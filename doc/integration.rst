@@ -18,21 +18,21 @@ approved cell list and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 Ports, formats and registers are defined in Huelva-CFP color-flow
 post-processor: interface, which this datasheet follows.
 
-The block is not signed off, and its recorded sign-off ends SIGNOFF OPEN with 26 checks passed
-(section 12). The release views in views/, the port-budget frame of
-section 4 and the open items of section 12 come from run fallback-9; the
-other figures of sections 2 to 11 still come from run fallback-3 unless
-fallback-9 is named, and were not measured again. fallback-3 is the
-``make signoff`` of commit 627a37c on the fallback outline at 25%
-utilization. fallback-9 is the ``make signoff`` of commit bdb61e4 at 8
-threads: the same outline with the SRAM columns 0.34 um past the router's
-via-site grid and met4 obstructions beside the SRAM pins (Huelva-CFP
-color-flow post-processor: floorplan, section 3), a hold margin of 0.07
-ns, a global placement that converges, and global route keeping more of
-met1 and met2 for pin access. Its routing, DRC and LVS are clean in the
-sign-off and its timing is met at every corner; antennas, slew and
-capacitance on a few long nets, three clock pins and the outline are not
-(section 12). The ECO stage is off by default and did not run.
+The block is not signed off: on the fallback outline every check of the
+sign-off passes but the outline goal, and the project's own clock report
+and utilization check fail (section 12). The release views in views/,
+the port-budget frame and insertion delay of section 4 and the open items
+of section 12 come from run fallback-16; the other figures of sections 2
+to 11 still come from run fallback-3 unless fallback-16 or fallback-9 is
+named, and were not measured again. fallback-3 is the ``make signoff`` of
+commit 627a37c on the fallback outline at 25% utilization. fallback-16 is
+that outline with the SRAM columns on the router's via-site grid and met4
+obstructions beside the SRAM pins (Huelva-CFP color-flow post-processor:
+floorplan, section 3), a hold margin of 0.07 ns, a converging global
+placement, global route keeping more of met1 and met2 for pin access,
+repeaters on the SRAM clock feeds, and the ECO stage in four rounds on the
+routed block; it is not one clean run of one commit (Run record: fallback
+outline, section 13).
 
 2  Outline, pins and layers
 ===========================
@@ -179,21 +179,21 @@ that frame: an input's setup arc plus the latest insertion delay, and a
 clock-to-output arc at 15 fF less the earliest, must each be at most the
 period less the budget less the setup uncertainty (7.1 ns for a stream
 input, 5.85 ns for the frame-memory streams, 10.4 ns for AHB-Lite). Both
-models of run fallback-9 pass: the worst input is ``s_frd_tdata[41]``
-(4.596 ns against 5.850 ns at ss) and the worst output ``m_fwr_tdata[1]``
-(2.067 ns against 5.850 ns at ss). A chip tree that treats the clock port
+models of run fallback-16 pass: the worst input is ``s_frd_tdata[16]``
+(4.795 ns against 5.850 ns at ss) and the worst output ``m_fwr_tdata[1]``
+(2.279 ns against 5.850 ns at ss). A chip tree that treats the clock port
 as a sink instead would see each output later by the insertion delay
 below; the earlier check, in that frame, failed 67 of 120 outputs of
-fallback-7's slow model. The insertion delay of run fallback-9, from the
+fallback-7's slow model. The insertion delay of run fallback-16, from the
 clock-tree-path arcs of its two models:
 
-.. table:: Insertion delay of the timing models (fallback-9)
+.. table:: Insertion delay of the timing models (fallback-16)
 
    =====  ================  ================
    Clock  ss_100C_1v60      ff_n40C_1v95
    =====  ================  ================
-   clk    4.74 to 5.15 ns   1.73 to 1.90 ns
-   hclk   1.94 to 1.97 ns   0.73 to 0.75 ns
+   clk    4.40 to 5.15 ns   1.60 to 1.89 ns
+   hclk   1.92 to 2.01 ns   0.72 to 0.77 ns
    =====  ================  ================
 
 5  Resets
@@ -436,40 +436,32 @@ These figures rest on estimates rather than on characterized views.
 12  Open items
 ==============
 
-The block is not signed off. The recorded sign-off of run fallback-9 ends
-SIGNOFF OPEN with 26 checks passed (from commit b05f79a), because every check that misses is
-listed as open: antenna, clocks, electrical and goals. Routing, DRC and
-LVS pass, and so do setup and hold at every corner (+0.425 ns and +0.021
-ns), IR drop (0.34%), power, parasitics, the bench, coverage, mutants,
-equivalence, gate simulation and the rebuilt views. Of the project's own
-checks, utilization and clocks fail, and cells, scan, four-state, pins,
-views and latency pass. The ECO stage is off by default (Run record:
-fallback outline, sections 7 and 12) and did not run. The open items:
+The block is not signed off. On run fallback-16 every check of the
+sign-off passes but the outline goal: routing, DRC and LVS with the kit's
+decks, antennas, setup and hold at every corner in both modes (+0.342 ns
+at ss, +0.016 ns at ff), clock skew and clock-pin slew (106.07 ps at tt),
+slew, capacitance and fanout, IR drop (0.35%), power, parasitics, the
+bench, coverage, mutants, equivalence, gate simulation and the rebuilt
+views. Its recorded sign-off ends SIGNOFF OPEN with 29 checks passed (open: goals; record does not apply to a recording run), and the release run
+SIGNOFF FAIL with 30 checks passed and only goals failed (the outline) (Run record: release). Of the project's own checks,
+utilization and clocks fail, and cells, scan, four-state, pins, views and
+latency pass. The open items:
 
 .. table:: Open items
 
    ===============================  ==============================================================
-   Item                             Figure (fallback-9)
+   Item                             Figure (fallback-16)
    ===============================  ==============================================================
    outline goal (``die_area_um2``)  missed: 3,741,328 um2 against at most 3,111,400 um2, because
                                     the block is built on the fallback outline at 25%
    utilization (own check)          24.95% of the core less the SRAMs at synthesis against the
-                                    specification's 45% (74.10% of the core with the SRAMs)
-   antenna                          4 nets over the ratio (worst ``cross_net1000`` on met2 at
-                                    ``_078550_/A``, 516.27 against 400)
-   clock-pin slew                   163.32 ps at tt against 150 ps on 3 of 4,571 pins (worst
-                                    ``u_lateral.g_component[2].g_level[3].g_adder[1].e[21]``);
-                                    skew passes
-   own clock report                 clock-tree pin slew at tt 0.683 ns on ``clk`` (498 of 6,778
-                                    tree pins over, worst at the input of the SRAM clock buffer
-                                    ``cfp_sram_clock4770``) and 0.252 ns on ``hclk`` (21 of 396),
-                                    limit 0.15 ns; clk skew 0.201 ns at ss passes
-   electrical                       117 pins over the 1.0 ns slew limit at ss, nearly all antenna
-                                    diodes on a few long nets (worst 3.80 ns on the net into
-                                    ``u_regs.commit_data[77]``, 12 diodes); 4 drivers over their
-                                    capacitance limit (worst ``_100358_/Y``, 133.8 fF against
-                                    50.36 fF); the SRAM clock buffers' inputs reach 1.04 ns at
-                                    ss; fanout passes
+                                    specification's 45% (74.74% of the core with the SRAMs)
+   own clock report                 clock-tree pin slew at tt 0.458 ns on ``clk`` (507 of 6,899
+                                    tree pins over, worst ``clkbuf_leaf_45_clk_regs/A`` on an
+                                    upper-tree net) and 0.256 ns on ``hclk`` (20 of 395), limit
+                                    0.15 ns; clk skew 0.273 ns at ss passes
+   one clean run                    fallback-16's ECO rounds ran at three commits; the committed
+                                    flow has not been run from a clean clone end to end
    shift-mode timing model          none, so chip-level scan timing needs the netlist and SPEF
    clock gates in test mode         the bench catches 38 of 38 gates with their test enable cut,
                                     with phases that rely on the RTL's structure beyond the
@@ -480,7 +472,7 @@ The specified 45% outline did not route with any of the arrangements tried
 (the grid, the central spine and the strips), and the spine with channel
 buffers still overflowed at 30%, so the block is built at 25%. There the
 global route of fallback-3 leaves 45 units of overflow after the tree and 50
-after repair on the guides, and that of fallback-9 62 after repair
-(Huelva-CFP color-flow post-processor: floorplan,
+after repair on the guides, that of fallback-9 62 and that of
+fallback-16 71 after repair (Huelva-CFP color-flow post-processor: floorplan,
 sections 2 and 9). The outline goal stays in the locked limits and is
 missed.

@@ -9,6 +9,62 @@ Huelva-CFP color-flow post-processor: release run
 1  Run
 ======
 
+The release database is that of run fallback-16 (runs fallback, section
+13): fallback-12's stages up to detailed routing (``make cts groute
+route`` at 8 threads at commit fb21a51 on fallback-9's placement, which
+fallback-13, a clean ``make signoff`` of fb21a51, repeated figure for
+figure), the ECO stage's rounds 1 and 2 at commit 20999cd, round 3 at
+acce224 and round 4 at 23a89b0, then ``make final views rebuilt-views`` at
+23a89b0. It is not a single clean ``make signoff`` of the release commit,
+which was not run. Its views were copied into views/ with ``make
+release-views RELEASE_RUN=fallback-16 RELEASE_COMMIT=23a89b0`` (the view
+checks passed), its sign-off recorded with ``signoff run signoff/cfp.toml
+--record`` from commit 4dc017b, and the release bars then run from commit
+41f7b79 on that database:
+
+::
+
+   signoff run signoff/cfp.toml -D flow=/var/cache/cfp-run17/flow --release
+
+2  Verdict
+==========
+
+The last line of the run:
+
+::
+
+   SIGNOFF FAIL cfp (not signed off): 30 passed; failed: goals; not
+   applicable: frozen, levels, faults
+
+Under --release nothing may stay open, so the one item of signoff/pending
+that the sign-off judges, the outline goal (die_area_um2 3,741,328 um2
+against at most 3,111,400 um2, built on the fallback outline of plan
+section 8), fails. Every other check passes: rebuilt with fallback-16's
+views in views/, record with all 16 figures against runs/signoff.csv,
+routing, antenna, DRC, LVS, slack, clocks, electrical, IR, power and the
+bench groups. The block is not signed off, and the release goes out from
+this database with that miss, and the own clock report's, listed.
+
+3  README comparison
+====================
+
+The README's table was compared with these figures and with the recorded
+sign-off of fallback-16 (runs/signoff.csv), and gives the same values.
+views/ holds cfp_top.lef, cfp_top_slow.lib and cfp_top_fast.lib, each
+headed as made by ``make views`` of run fallback-16 at commit 23a89b0.
+The GDS, netlist, SPEF at both corners, SDC, pin file and approved-cell
+script of the same run are written by ``make views`` and not committed.
+The project's own checks of fallback-16's final database passed for
+cells, scan, four-state, pins, views and latency, and failed for
+utilization (against 45%) and the clock report (tree-pin slew), each
+listed in signoff/pending.
+
+4  Earlier release run (fallback-3)
+===================================
+
+4.1  Run
+---------
+
 The release database is that of run fallback-3: ``make signoff`` in a
 fresh clone of commit 627a37c at 10 threads, with the ECO stage switched
 off before its routing ended (runs fallback, section 8). Its views were
@@ -21,8 +77,8 @@ were then run from commit d4d136c on that database:
 
    signoff run signoff/cfp.toml -D flow=/work/run3/build/flow --release -j 4
 
-2  Verdict
-==========
+4.2  Verdict
+------------
 
 The last line of the run:
 
@@ -53,8 +109,8 @@ misses listed.
    electrical    11 of 19  35 slew and 2 capacitance violations at ss
    ============  ========  ==================================================
 
-3  README comparison
-====================
+4.3  README comparison
+----------------------
 
 The README's table was compared with these figures and with the recorded
 sign-off of fallback-3 (runs/signoff.csv), and gives the same values.
@@ -66,10 +122,10 @@ project's own checks of fallback-3's final database passed for cells,
 scan, four-state, pins and latency, and failed for utilization (against
 45%), the clock report and the view check, each listed in signoff/pending.
 
-4  Earlier release run (fallback-2)
+5  Earlier release run (fallback-2)
 ===================================
 
-4.1  Run
+5.1  Run
 ---------
 
 The release database was that of run fallback-2: ``make signoff`` in a
@@ -87,7 +143,7 @@ view check on output budgets. The release bars were then run from commit
 
    signoff run signoff/cfp.toml -D flow=/work/run2/build/flow --release -j 11
 
-4.2  Verdict
+5.2  Verdict
 ------------
 
 The last line of the run:
@@ -119,7 +175,7 @@ release goes out from this database with those misses listed.
    electrical    11 of 19  450 slew and 6 capacitance violations at ss
    ============  ========  ==================================================
 
-4.3  README comparison
+5.3  README comparison
 ----------------------
 
 The README's table was compared with these figures and with the recorded
@@ -132,10 +188,10 @@ project's own checks of fallback-2's final database passed for cells,
 scan, four-state, pins and latency, and failed for utilization (against
 45%), the clock report and the view check, each listed in signoff/pending.
 
-5  Earlier release run (strips-5)
+6  Earlier release run (strips-5)
 =================================
 
-5.1  Run
+6.1  Run
 --------
 
 The release database is that of run strips-5: ``make signoff`` in a fresh
@@ -149,7 +205,7 @@ run from commit cd230d1 on that database:
 
    signoff run signoff/cfp.toml -D flow=/work/release3/build/flow --release -j 10
 
-5.2  Verdict
+6.2  Verdict
 ------------
 
 The last line of the run:
@@ -194,7 +250,7 @@ out from this database with those misses listed.
 The README's table was compared with these figures and with the recorded
 sign-off of the same database (runs/signoff.csv); they agree.
 
-5.3  Views
+6.3  Views
 ----------
 
 .. table:: Release views of strips-5 (views/ before commit 47e7ea4)

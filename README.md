@@ -7,65 +7,65 @@ autocorrelator, smooths them axially, laterally and across frames, and sends a
 converter at one pixel per 80 MHz cycle. It is built on sky130hd with the fab's
 approved cell list and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Cells and SRAMs of the final database of run fallback-9](runs/final_fallback9.png)
+![Cells and SRAMs of the final database of run fallback-16](runs/final_fallback16.png)
 
 **Status: not signed off.** No arrangement of the macros routed at the
 specified 45% outline (a grid, a central spine and five placement strips,
 with 378,410, 61,757 and 101,985 units of global-route overflow), so the
 block is built on the fallback outline of the plan's floorplan section: the
 spine at 25% utilization, die 2323.46 x 1610.24 um, with the outline goal of
-the limits left as a listed miss. The figures below come from run
-fallback-9: `make signoff` of commit bdb61e4 at 8 threads in a fresh clone
-(80 minutes). Two flow changes made it: global placement now converges
-(step coefficient 1.02; at the stock 1.05 the placer diverged and kept a
-placement at 18.8% overflow), and global route keeps more of met1 and met2
-back for pin access (0.40 and 0.30 against 0.20; runs fallback, section
-12). Routing, DRC and LVS are now clean in the sign-off (0 rule
-violations, 0 DRC markers, no LVS short; fallback-7 had 316, 65 and 17),
-setup is met at every corner (+0.425 ns at ss) and hold too (+0.021 ns at
-ff). The recorded sign-off (`signoff run signoff/cfp.toml --record` on
-that database from commit b05f79a) ends SIGNOFF OPEN with 26 checks
-passed (record does not apply to a recording run).
-Still open: 4 antenna nets, 3 clock pins over 150 ps of slew at tt
-(163.32 ps), 117 pins over the 1.0 ns slew limit at ss and 4 drivers over
-their capacitance limit, nearly all on a few long nets that the antenna
-repair loaded with diodes after the slew repair had run, the own clock
-report (inner tree pins), and the outline. Every open item is in
-`signoff/pending`. The flow (flow/, scripts/, constraints/) is the same
-as at commit bdb61e4; a second slew repair after the antenna repair on
-the guides was tried in run fallback-10 and taken out again, since it
-left more slew, capacitance and clock-pin faults (runs fallback, section
-12).
+the limits left as a listed miss. On that outline every other check of the
+sign-off now passes on run fallback-16: routing, DRC and LVS clean, no
+antenna net, setup and hold met in both modes at every corner (+0.342
+ns at ss, +0.016 ns at ff), clock skew and clock-pin slew (106.07
+ps at tt against 150), no pin over its slew or capacitance limit, IR drop
+0.35 %. The recorded sign-off (`signoff run signoff/cfp.toml --record` on its database from commit 4dc017b) ends SIGNOFF OPEN with 29 checks passed (open: goals; record does not apply to a recording run); the release
+run ends SIGNOFF FAIL with 30 checks passed and only goals failed (the outline) (runs/release.rst). Open: the outline (goal and the
+starting utilization) and the project's own clock report, which judges every
+pin of the tree, not only the clock pins, against 150 ps at tt (0.458
+ns, 507 of 6,899 tree pins over). Every open item is in
+`signoff/pending`.
+
+fallback-16 is not one clean run of one commit. Its stages up to detailed
+routing are those of run fallback-12 (`make cts groute route` at 8 threads
+at commit fb21a51 on fallback-9's placement; fallback-13, a clean
+`make signoff` of fb21a51, repeated them figure for figure), followed by
+the ECO stage in four rounds run as the stage was worked out: rounds 1 and
+2 at commit 20999cd (6 threads), round 3 at acce224 and round 4 at 23a89b0
+(8 threads), then `make final views` at 23a89b0 and the sign-off. The
+committed flow (commit 23a89b0 and later) runs all four rounds with the
+last round's code, and that has not been run from a clean clone; a clean
+run of it is the first thing to do next (runs fallback, section 13).
 
 ## Targets and results
 
-The figures come from run fallback-9 (see the status above) and its
-sign-off, unless another run is named. Runs are listed in `runs/runs.csv`
-and described in `runs/*.rst`, the fallback outline and its runs in
-`runs/fallback.rst` (the placement and global-route changes in section
-12). The figures that sign-off records are in `runs/signoff.csv`.
+The figures come from run fallback-16 and its sign-off, unless another run
+is named. Runs are listed in `runs/runs.csv` and described in
+`runs/*.rst`, the fallback outline and its runs in `runs/fallback.rst`
+(the clock-tree and ECO changes in section 13). The figures that sign-off
+records are in `runs/signoff.csv`.
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-9 sign-off (bench, goals) | met |
-| Latency from the completing beat | at most 21 cycles | 21 for every pixel of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-9 own checks | met |
-| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func +0.425 ns at ss, +2.777 at tt, +3.762 at ff; shift +6.173, +9.072, +10.315 | fallback-9 sign-off (slack) | met |
-| Hold, also at ff | hold slack at least 0 | +0.021 ns at ff, +0.073 ns at tt, +0.291 ns at ss, in func and shift | fallback-9 sign-off (slack) | met |
-| Scan shift at 20 MHz | setup and hold at least 0 | met at every corner | fallback-9 sign-off | met |
-| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass, every port within budget in the sign-off's timing; both timing models within the budgets referred to the clock insertion delay that they give (scripts/check_liberty.py) | fallback-9 sign-off, own checks (views) | met |
-| Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 59,384 placed in the final database (channel buffers, the tree, repair and antenna diodes) | fallback-9 sign-off (size) | K set |
-| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-9 own checks (scripts/check_cells.py) | met |
-| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 74.10% final with the SRAMs | fallback-9 (scripts/utilization.tcl) | missed (fallback) |
-| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-9 sign-off (goals) | missed (fallback) |
-| Static IR drop | 2% per rail | 0.34% (5.51 mV), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-9 sign-off (ir) | met |
-| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-9 own checks (scripts/check_pins.py) | met |
-| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-9 own checks (tests/scan, tests/four_state) | met |
-| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | skew passes at every corner; clock-pin slew at tt 163.32 ps, 3 of 4,571 pins over (worst u_lateral.g_component[2].g_level[3].g_adder[1].e[21]); the own clock report, which also judges the tree's inner pins, finds 0.683 ns at the input of an SRAM clock buffer | fallback-9 sign-off (clocks), scripts/clock_report.tcl | open |
-| Routing, DRC, LVS | clean | global-route overflow 62 after repair on the guides; detailed routing 40 router markers after either pass; the sign-off finds 0 rule violations and no short, 0 DRC markers with the kit's deck and no LVS short; 4 antenna nets | fallback-9 sign-off | routing, DRC, LVS met; antenna open |
-| Electrical | slew 1.0 ns, Liberty capacitance | 117 pins over the slew limit at ss (worst 3.80 ns, antenna diodes on a long net), 4 drivers over their capacitance limit (worst 133.8 fF against 50.36 fF) | fallback-9 sign-off (electrical) | open |
-| Sign-off in both modes at both corners | SIGNOFF PASS | recorded run (commit b05f79a): SIGNOFF OPEN with 26 checks passed (record does not apply to a recording run); open antenna, clocks, electrical, goals; the run's own sign-off (with fallback-7's views, pending rows and record) ended SIGNOFF FAIL with 21 passed, failed routing, drc, lvs and slack (pending rows with nothing under them), rebuilt and record | fallback-9 | open |
-| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches | fallback-9 sign-off (mutants, coverage) | met |
-| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-9; abstract and both Liberty files in views/, passing the own view checks | fallback-9 | written, not signed off |
+| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-16 sign-off (bench, goals) | met |
+| Latency from the completing beat | at most 21 cycles | 21 for every pixel of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-16 own checks | met |
+| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func +0.342 ns at ss, +2.747 at tt, +3.763 at ff; shift +6.120, +9.046, +10.302 | fallback-16 sign-off (slack) | met |
+| Hold, also at ff | hold slack at least 0 | +0.016 ns at ff, +0.079 ns at tt, +0.296 ns at ss, in func and shift | fallback-16 sign-off (slack) | met |
+| Scan shift at 20 MHz | setup and hold at least 0 | met at every corner | fallback-16 sign-off | met |
+| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass; both timing models within the budgets referred to the clock insertion delay that they give (worst input s_frd_tdata[16] 4.795 ns against 5.850 ns at ss, scripts/check_liberty.py) | fallback-16 sign-off, own checks (views) | met |
+| Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 59,522 placed in the final database (channel buffers, the tree, repair, ECO and antenna diodes) | fallback-16 sign-off (size) | K set |
+| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-16 own checks (scripts/check_cells.py) | met |
+| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 74.74 % final with the SRAMs | fallback-16 (scripts/utilization.tcl, sign-off) | missed (fallback) |
+| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-16 sign-off (goals) | missed (fallback) |
+| Static IR drop | 2% per rail | 0.35 % (5.56 mV), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-16 sign-off (ir) | met |
+| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-16 own checks (scripts/check_pins.py) | met |
+| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-16 own checks (tests/scan, tests/four_state) | met |
+| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | port skew 0.269 ns at ss for clk; clock-pin slew at tt 106.07 ps, no pin over; the own clock report, which also judges the tree's inner pins, finds 0.458 ns at tt (507 of 6,899 tree pins over, worst clkbuf_leaf_45_clk_regs/A) | fallback-16 sign-off (clocks), scripts/clock_report.tcl | sign-off met; own report open |
+| Routing, DRC, LVS, antennas | clean | global-route overflow 71 after repair on the guides; the sign-off finds 0 router violations, 0 DRC markers with the kit's deck, LVS clean and no antenna net | fallback-16 sign-off | met |
+| Electrical | slew 1.0 ns, Liberty capacitance | no pin over the slew, capacitance or fanout limit at any corner | fallback-16 sign-off (electrical) | met |
+| Sign-off in both modes at both corners | SIGNOFF PASS | recorded run: SIGNOFF OPEN with 29 checks passed (open: goals; record does not apply to a recording run); release run: SIGNOFF FAIL with 30 checks passed and only goals failed (the outline) | fallback-16 | open (outline) |
+| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches | fallback-16 sign-off (mutants, coverage) | met |
+| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-16; abstract and both Liberty files in views/, passing the own view checks and the sign-off's rebuilt check | fallback-16 | written, not signed off |
 
 ## Open work
 
@@ -74,31 +74,23 @@ and described in `runs/*.rst`, the fallback outline and its runs in
   channel buffers overflows at 30% (probe sb30w, 6,706) and routes at 25%,
   so the block stands on 25% and both the outline goal and the starting
   utilization are listed as missed. No outline between 25% and 30% was
-  tried; with the converged placement and the new global-route
-  reductions, the 30% outline is worth a new probe.
-* Electrical and antennas. The antenna repair on the guides inserted
-  2,317 diodes after the slew repair had run, up to 12 on one net, so
-  117 pins end over the slew limit at ss and 4 drivers over their
-  capacitance limit; 4 nets stay over the antenna ratio. A second slew
-  repair after the antenna repair (fallback-10) brought the antenna nets
-  to 1 but left 122 slew and 9 capacitance pins and 9 clock pins over
-  150 ps, and was taken out. The diodes gather on long two-pin nets (229 nets
-  with three or more, up to 30 on a 667 um clock-gate enable); a global
-  route probe with a 300 um wire limit cut the diodes from 2,317 to 971
-  but cost 2,132 buffers and 0.07 ns of setup on the guides, and short
-  nets into small gates still took up to 17, so that is the next step to
-  work out (runs fallback, section 12).
-* 3 clock pins exceed 150 ps at tt (163.32 ps), and the own clock report,
-  which judges every pin of the tree against 150 ps at tt, fails
-  (fallback-9: 0.683 ns for clk, 498 of 6,778 tree pins over; 0.252 ns for
-  hclk). The tree's feeds to the SRAM clock buffers run up to 1.5 mm, and
-  on fallback-7 the other pins over lay on 52 clkbuf_16 nets of the upper
-  tree; the resizer's wire limit at 1,000 um for the tree raised the
-  latency by 0.6 ns at tt and did not lower the count (runs fallback,
-  section 12).
-* The ECO stage (flow/eco.tcl) is off: on fallback-7's routed block it
-  took the router's faults from 528 to 703, 304 of them new met4 faults
-  at the SRAM pins (runs fallback, section 12).
+  tried; with the converged placement, the new global-route reductions
+  and the ECO stage, the 30% outline is worth a new probe.
+* A clean run of the committed flow. fallback-16's ECO rounds ran at three
+  commits as the stage was worked out (see the status); the committed
+  stage runs four rounds with a drive buffer in each, and that has not
+  been run end to end from a clean clone, nor has the release run of a
+  clean clone.
+* The own clock report fails: 0.458 ns of tree-pin slew at tt for clk
+  (507 of 6,899 tree pins over 150 ps, the upper tree's
+  clkbuf_16 nets) and 0.256 ns for hclk. The sign-off's clock-pin
+  slew passes at 106.07 ps. The resizer's wire limit at 1,000 um for
+  the tree raised the latency by 0.6 ns at tt and did not lower the count
+  (runs fallback, section 12).
+* The ECO's global route still takes some changed nets the long way round
+  full spots of the spine (103 nets routed over twice their half-perimeter
+  and 50 um after fallback-14's second round); the drive buffer covers the
+  electrical side of it, not the wire.
 * The gates test catches all 38 clock gates with their test enable cut,
   but its prefetch and snapshot phases rely on the RTL's structure beyond
   the specification (three output slots ahead of the SRAMs, a held
@@ -115,7 +107,7 @@ and described in `runs/*.rst`, the fallback outline and its runs in
 | `make release-views RELEASE_RUN=NAME` | copies a run's abstract and timing models into `views/` under a header naming the run |
 | `make picture`, `make routed-picture` | pictures of the placed and the final database |
 | `make groute-probe` | global route with overflow allowed, for judging a floorplan (`CFP_PROBE_STAGE=4_cts` after the tree) |
-| `make signoff` | the level from a clean flow folder to GDS and the hand-off views, `signoff run signoff/cfp.toml`, then the own checks on the final layout (scripts/own_checks.sh); the ECO stage runs only with `CFP_ECO=1` |
+| `make signoff` | the level from a clean flow folder to GDS and the hand-off views, with the ECO stage's four rounds on the routed block (`CFP_ECO=0` skips it), `signoff run signoff/cfp.toml`, then the own checks on the final layout (scripts/own_checks.sh) |
 | `signoff run signoff/cfp.toml` | the whole sign-off |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` is a scratch
@@ -139,6 +131,6 @@ Verilator, Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`.
 | `flow/`, `floorplan/` | ORFS settings, hooks, strip assignment, pin file |
 | `scripts/` | approved-cell derivation and checks, SRAM run-time views, floorplan, clock, pin, view, utilization and latency checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | release abstract and timing models (run fallback-9) |
+| `views/` | release abstract and timing models (run fallback-16) |
 | `doc/` | specification, interface, floorplan, cell list, integration notes, design review |
 | `runs/` | run table, run records, pictures |
