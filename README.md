@@ -19,7 +19,7 @@ sign-off now passes on run fallback-16: routing, DRC and LVS clean, no
 antenna net, setup and hold met in both modes at every corner (+0.342
 ns at ss, +0.016 ns at ff), clock skew and clock-pin slew (106.07
 ps at tt against 150), no pin over its slew or capacitance limit, IR drop
-0.35 %. The recorded sign-off (`signoff run signoff/cfp.toml --record` on its database from commit 4dc017b) ends SIGNOFF OPEN with 29 checks passed (open: goals; record does not apply to a recording run); the release
+0.35%. The recorded sign-off (`signoff run signoff/cfp.toml --record` on its database from commit 4dc017b) ends SIGNOFF OPEN with 29 checks passed (open: goals; record does not apply to a recording run); the release
 run ends SIGNOFF FAIL with 30 checks passed and only goals failed (the outline) (runs/release.rst). Open: the outline (goal and the
 starting utilization) and the project's own clock report, which judges every
 pin of the tree, not only the clock pins, against 150 ps at tt (0.458
@@ -55,9 +55,9 @@ records are in `runs/signoff.csv`.
 | Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass; both timing models within the budgets referred to the clock insertion delay that they give (worst input s_frd_tdata[16] 4.795 ns against 5.850 ns at ss, scripts/check_liberty.py) | fallback-16 sign-off, own checks (views) | met |
 | Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 59,522 placed in the final database (channel buffers, the tree, repair, ECO and antenna diodes) | fallback-16 sign-off (size) | K set |
 | Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-16 own checks (scripts/check_cells.py) | met |
-| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 74.74 % final with the SRAMs | fallback-16 (scripts/utilization.tcl, sign-off) | missed (fallback) |
+| Starting utilization | 45% | 24.95% (cells at synthesis over core less SRAMs) on the fallback outline; 74.74% final with the SRAMs | fallback-16 (scripts/utilization.tcl, sign-off) | missed (fallback) |
 | Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-16 sign-off (goals) | missed (fallback) |
-| Static IR drop | 2% per rail | 0.35 % (5.56 mV), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-16 sign-off (ir) | met |
+| Static IR drop | 2% per rail | 0.35% (5.56 mV), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-16 sign-off (ir) | met |
 | South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-16 own checks (scripts/check_pins.py) | met |
 | Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-16 own checks (tests/scan, tests/four_state) | met |
 | Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | port skew 0.269 ns at ss for clk; clock-pin slew at tt 106.07 ps, no pin over; the own clock report, which also judges the tree's inner pins, finds 0.458 ns at tt (507 of 6,899 tree pins over, worst clkbuf_leaf_45_clk_regs/A) | fallback-16 sign-off (clocks), scripts/clock_report.tcl | sign-off met; own report open |
