@@ -28,15 +28,25 @@ export CFP_SRAM_FEED_GRID ?= 10
 # level or above (clkbuf_1_*, clkbuf_2_*)
 export CFP_SRAM_FEED_LEVEL ?= 2
 
-# Upper-tree buffers move to their loads' centre where it lies over
-# CFP_CTS_TREE_SPAN um away, and tree nets that drive another tree node
-# and whose worst load slew at the slow corner is over CFP_CTS_TREE_SLEW
-# (ns) get buffers of CFP_CTS_TREE_BUFFER, in up to CFP_CTS_TREE_PASSES
-# passes (flow/cts.tcl); empty for none. Off: at 0.15 ns it met the own
-# clock report at the tree step on fallback-12's placement (0.140 ns at
-# tt), but the routed run fallback-18 read 0.258 ns there and 0.737 ns of
-# port skew at ss against 0.5 (floorplan document, section 8).
-export CFP_CTS_TREE_SLEW   ?=
-export CFP_CTS_TREE_SPAN   ?= 250
-export CFP_CTS_TREE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
-export CFP_CTS_TREE_PASSES ?= 8
+# Upper-tree slew (flow/cts.tcl). Upper-tree buffers move to their loads'
+# centre where it lies over CFP_CTS_TREE_SPAN um away (CFP_CTS_TREE_RECENTRE
+# 1), each tree load that no L-shaped route reaches without crossing a
+# macro gets repeaters along the path around the macros, one every
+# CFP_CTS_DETOUR_STEP um (empty for none), and tree nets that drive another
+# tree node and whose worst load slew at the slow corner is over
+# CFP_CTS_TREE_SLEW (ns) get buffers of CFP_CTS_TREE_BUFFER, in up to
+# CFP_CTS_TREE_PASSES passes; the paths round the macros are taken again
+# after them. CFP_CTS_TREE_SLEW empty leaves all of it out.
+#
+# At 0.15 ns without the paths (fallback-18) the tree step read 0.140 ns
+# at tt but the routed block 0.258 ns and 0.737 ns of port skew at ss,
+# because tree nets that cross an SRAM are routed round it. With the paths
+# and 0.19 ns at ss (about 0.15 ns at tt) the tree step on fallback-12's
+# placement read 0.140 ns at tt and 0.194 ns of port skew at ss (probe
+# PX19r; floorplan document, section 8).
+export CFP_CTS_TREE_SLEW     ?= 0.19
+export CFP_CTS_TREE_RECENTRE ?= 1
+export CFP_CTS_DETOUR_STEP   ?= 400
+export CFP_CTS_TREE_SPAN     ?= 250
+export CFP_CTS_TREE_BUFFER   ?= sky130_fd_sc_hd__clkbuf_16
+export CFP_CTS_TREE_PASSES   ?= 8

@@ -229,9 +229,21 @@ proc cfp_after_tree {} {
         cfp_port_buffer $clock $::env(CFP_CTS_PORT_BUFFER)
       }
     }
-    cfp_recentre_tree $::env(CFP_CTS_TREE_SPAN)
+    if { ![info exists ::env(CFP_CTS_TREE_RECENTRE)] || $::env(CFP_CTS_TREE_RECENTRE) ne "0" } {
+      cfp_recentre_tree $::env(CFP_CTS_TREE_SPAN)
+    }
+    set detour [expr { [info exists ::env(CFP_CTS_DETOUR_STEP)] && $::env(CFP_CTS_DETOUR_STEP) ne "" }]
+    if { $detour } {
+      cfp_detour_repeaters $::env(CFP_CTS_DETOUR_STEP) $::env(CFP_CTS_TREE_BUFFER)
+    }
     cfp_fix_tree_slew $::env(CFP_CTS_TREE_SLEW) $::env(CFP_CTS_TREE_SPAN) \
       $::env(CFP_CTS_TREE_BUFFER) $::env(CFP_CTS_TREE_PASSES)
+    if { $detour } {
+      # The mended buffers stand at their loads' centre, which may lie on
+      # a macro: legalised first, so that the paths start where they stay.
+      detailed_placement -max_displacement {1000 400}
+      cfp_detour_repeaters $::env(CFP_CTS_DETOUR_STEP) $::env(CFP_CTS_TREE_BUFFER)
+    }
     detailed_placement -max_displacement {1000 400}
     foreach clock {clk hclk} {
       cfp_balance_passes $clock
@@ -768,6 +780,115 @@ proc cfp_recentre_tree {span} {
   }
   utl::info FLW 947 "cts.tcl: $moved upper tree buffers moved to the centre of their loads"
   return $moved
+}
+
+# Tree nets that cross an SRAM
+# ---------------------------------------------------------------------------
+# The placement estimate takes each clock net straight across the SRAMs,
+# which block met1 to met4, so the router goes round them. On the routed
+# fallback-18 the net from cfp_tree5186 in the channel between the east
+# columns (x 1811 um) to cfp_tree5086 west of them (x 1372 um) had read
+# 0.161 ns of slew at the slow corner at the tree step and read 0.394 ns
+# routed, and every register behind it arrived 0.5 ns later than the tree
+# step had shown, which broke the port skew. Each load of a tree net that
+# neither L-shaped route reaches without crossing a macro gets repeaters
+# along the shortest path around the macros (the SRAM feeds' grid), one
+# every CFP_CTS_DETOUR_STEP um and at least one, so that the estimate
+# follows the route that the router can take.
+proc cfp_macro_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+                          [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
+    }
+  }
+  return $boxes
+}
+
+proc cfp_segment_blocked {boxes x0 y0 x1 y1} {
+  set xa [expr { min($x0, $x1) }]
+  set xb [expr { max($x0, $x1) }]
+  set ya [expr { min($y0, $y1) }]
+  set yb [expr { max($y0, $y1) }]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if { $xb > $bx0 && $xa < $bx1 && $yb > $by0 && $ya < $by1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc cfp_l_route_free {boxes xs ys xt yt} {
+  if { ![cfp_segment_blocked $boxes $xs $ys $xt $ys] && ![cfp_segment_blocked $boxes $xt $ys $xt $yt] } {
+    return 1
+  }
+  if { ![cfp_segment_blocked $boxes $xs $ys $xs $yt] && ![cfp_segment_blocked $boxes $xs $yt $xt $yt] } {
+    return 1
+  }
+  return 0
+}
+
+proc cfp_detour_repeaters {step cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if { ![info exists ::cfp_feed_free] } {
+    cfp_feed_grid
+  }
+  set boxes [cfp_macro_boxes]
+  set grid $::env(CFP_SRAM_FEED_GRID)
+  # Loads to mend: {load iterm, path}
+  set work {}
+  foreach inst [$block getInsts] {
+    if { ![cfp_tree_master [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set output $iterm
+      }
+    }
+    if { $output eq "" || ![sta::is_clock [cfp_sta_pin $output]] } {
+      continue
+    }
+    lassign [cfp_point $output] xs ys
+    set xs [expr { $xs / double($dbu) }]
+    set ys [expr { $ys / double($dbu) }]
+    foreach iterm [[$output getNet] getITerms] {
+      if { [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      lassign [cfp_point $iterm] xt yt
+      set xt [expr { $xt / double($dbu) }]
+      set yt [expr { $yt / double($dbu) }]
+      if { [cfp_l_route_free $boxes $xs $ys $xt $yt] } {
+        continue
+      }
+      lappend work [list $iterm [cfp_feed_path $xs $ys $xt $yt]]
+    }
+  }
+  set added 0
+  foreach item $work {
+    lassign $item iterm path
+    set length [expr { ([llength $path] - 1) * $grid }]
+    set count [expr { max(1, int(ceil($length / double($step))) - 1) }]
+    set load [cfp_sta_pin $iterm]
+    for { set k $count } { $k >= 1 } { incr k -1 } {
+      set index [expr { int(round($k * $length / ($count + 1) / $grid)) }]
+      lassign [lindex $path $index] x y
+      set repeater [insert_buffer -buffer_cell $cell -load_pins $load -location [list $x $y] \
+        -buffer_name cfp_detour -net_name cfp_detour_net]
+      set load [get_pins -of_objects $repeater -filter "direction==input"]
+      incr added
+    }
+  }
+  utl::info FLW 948 "cts.tcl: [llength $work] tree loads behind a macro, $added repeaters on their paths"
+  return $added
 }
 
 proc cfp_fix_tree_slew {limit span cell passes} {
