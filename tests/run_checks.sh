@@ -297,7 +297,10 @@ if [ -s "$clock_odb" ]; then
   # a8eafc7) the widest clock buffer resized to clkbuf_1 below reached only
   # 0.752 ns at ff, under the 1.0 ns that this test used before, and the
   # tree itself 0.095 ns; 0.5 ns parts them with the tree mended or not.
-  { cat constraints/cfp.sdc; echo 'set_max_transition -clock_path 0.5 [get_clocks clk]'; } \
+  # With the repeaters round the macros (commit da71a1a) the widest clock
+  # buffer is an hclk delay buffer (0.790 ns at ff), so the limit is set on
+  # both clocks.
+  { cat constraints/cfp.sdc; echo 'set_max_transition -clock_path 0.5 [get_clocks {clk hclk}]'; } \
     > "$scratch/clock_path.sdc"
   ODB=$clock_odb CORNERS=fast MODES=func SDC="$scratch/clock_path.sdc" \
     openroad -no_init -no_splash -exit scripts/clock_report.tcl > "$scratch/clock_path.log" 2>&1
@@ -336,7 +339,7 @@ END
     openroad -no_init -no_splash -exit scripts/clock_report.tcl > "$scratch/clock_weak.log" 2>&1
   status=$?
   [ $status -eq 1 ] && [ -s "$scratch/weak_buffer.odb" ] &&
-    grep -q "^clock_report fast func clk .* limit 0.500 FAIL$" "$scratch/clock_weak.log"
+    grep -qE "^clock_report fast func (clk|hclk) .* limit 0.500 FAIL$" "$scratch/clock_weak.log"
   result $? "clock_report.tcl rejects the widest clock buffer resized to clkbuf_1 against the clock-path limit"
 else
   result 1 "clock report not run: $clock_odb is missing"
