@@ -137,9 +137,13 @@ proc cfp_eco_violating_drivers { sram_nets } {
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    # Port nets and the clock tree's nets are left alone.
-    if { [llength $driver] != 1
-         || [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [get_property [get_cells -of_objects $driver] ref_name]] } {
+    # Port nets and the clock tree's nets are left alone. A clock net is
+    # known by its driver being on a clock's network, not by the driver's
+    # cell: synthesis also buffers data with clkbuf cells, and on the
+    # clean run fallback-20 two data nets driven by clkbuf_2 (_031915_ and
+    # _019324_, ten loads each, routed the long way round in the fourth
+    # round) were left at 1.84 and 1.78 ns of slew at ss.
+    if { [llength $driver] != 1 || [sta::is_clock $driver] } {
       continue
     }
     dict set drivers [get_full_name $net] $driver
