@@ -504,6 +504,42 @@ more power (runs fallback, section 14). The mending is therefore off
 report stays open; a next attempt would balance at the routed block's
 arrivals and keep the added stages off the port registers' branches.
 
+Why fallback-18's port skew broke was then found by reading its register
+arrivals on the tree-step database (placement parasitics) and on the
+final one (the sign-off's extracted SPEF at ss): the latest branches lay
+behind one net, from cfp_tree5186 in the channel between the east SRAM
+columns to cfp_tree5086 west of them, which the placement estimate takes
+straight across u_prefetch.u_ram_high and the router round it (0.161 ns
+of slew at ss estimated, 0.394 ns routed, 0.5 ns later arrivals behind
+it; runs fallback, section 15). flow/cts.tcl therefore also gives each
+tree load that neither L-shaped route from its driver reaches without
+crossing a macro clkbuf_16 repeaters along the shortest path round the
+macros on the SRAM feeds' grid, one every 400 um (CFP_CTS_DETOUR_STEP),
+before and after the mending, so that the estimate follows the route,
+and the mending's limit becomes 0.19 ns at ss (about 0.15 ns at tt). On
+fallback-12's placement that tree step read 0.140 ns at the worst clk
+tree pin at tt (none over) and 0.194 ns of clk port skew at ss (probe
+PX19r), and the clean run fallback-20 (commit 0f6bcf6) kept the balance
+after routing: clk port skew 0.268 ns at ss, and the own clock report
+0.253 ns for clk (9 of 7,733 tree pins over) and 0.164 ns for hclk (3 of
+418). The pins left over lie on four short nets that global routing
+takes the long way round the full spots beside the SRAMs' pin edges
+(0.134 to 0.140 pF of wire on 170 to 320 um between their pins), and at
+the output of one sdlclkp_1; routing them again in the ECO stage did not
+shorten them. But the repeaters round the west columns run through the
+south band below the SRAMs, which the stream pins' nets already fill, and
+the ECO rounds no longer settled: fallback-20 ended with 41 slew and 2
+capacitance pins over at ss, on data nets that the fourth round routed
+the long way round and on the output hrdata[6], whose route left that
+band for the row channel (1.27 ns). fallback-21, with the ECO's drive
+buffer also on data nets that clkbuf cells drive, ended the same way
+(runs fallback, section 15). The tree with the paths round the macros is
+therefore off by default again (CFP_CTS_TREE_SLEW empty), and the own
+clock report stays open with fallback-20's figure as its best; a next
+attempt would keep the repeaters' paths out of the south band and the
+row channels next to the SRAMs' pin edges, and give the ECO a round more
+than the last one whose routes it has to judge.
+
 9  Arrangements compared
 ========================
 

@@ -215,6 +215,11 @@ export CFP_ECO_GRT_ADJUST ?= 0.10
 # Buffer that the ECO puts beside a driver which its repair leaves over a
 # limit (flow/eco.tcl)
 export CFP_ECO_DRIVE_BUFFER ?= sky130_fd_sc_hd__buf_8
+# How the drive buffer tells the clock tree's nets, which it leaves
+# alone: by the driver's cell (cell) or by the driver's place on a clock's
+# network (network, run fallback-21), which also buffers data nets that
+# clkbuf cells drive (flow/eco.tcl)
+export CFP_ECO_CLOCK_NETS ?= cell
 # Rounds of antenna repair and routing after the ECO's detailed routing
 export CFP_ECO_ANTENNA_ROUNDS ?= 3
 

@@ -41,10 +41,14 @@ export CFP_SRAM_FEED_LEVEL ?= 2
 # At 0.15 ns without the paths (fallback-18) the tree step read 0.140 ns
 # at tt but the routed block 0.258 ns and 0.737 ns of port skew at ss,
 # because tree nets that cross an SRAM are routed round it. With the paths
-# and 0.19 ns at ss (about 0.15 ns at tt) the tree step on fallback-12's
-# placement read 0.140 ns at tt and 0.194 ns of port skew at ss (probe
-# PX19r; floorplan document, section 8).
-export CFP_CTS_TREE_SLEW     ?= 0.19
+# and 0.19 ns at ss (about 0.15 ns at tt; probe PX19r) the clean run
+# fallback-20 kept its port skew (0.268 ns at ss) and read 0.253 ns at
+# the worst clk tree pin at tt (9 of 7,733 over), but its ECO rounds no
+# longer settled and left 41 slew and 2 capacitance pins over at ss, as
+# did fallback-21 (floorplan document, section 8). Off (empty) until the
+# paths keep out of the south band; 0.19 with the paths is the setting
+# of those runs.
+export CFP_CTS_TREE_SLEW     ?=
 export CFP_CTS_TREE_RECENTRE ?= 1
 export CFP_CTS_DETOUR_STEP   ?= 400
 export CFP_CTS_TREE_SPAN     ?= 250

@@ -137,13 +137,22 @@ proc cfp_eco_violating_drivers { sram_nets } {
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    # Port nets and the clock tree's nets are left alone. A clock net is
-    # known by its driver being on a clock's network, not by the driver's
-    # cell: synthesis also buffers data with clkbuf cells, and on the
-    # clean run fallback-20 two data nets driven by clkbuf_2 (_031915_ and
-    # _019324_, ten loads each, routed the long way round in the fourth
-    # round) were left at 1.84 and 1.78 ns of slew at ss.
-    if { [llength $driver] != 1 || [sta::is_clock $driver] } {
+    # Port nets and the clock tree's nets are left alone. With
+    # CFP_ECO_CLOCK_NETS = cell (the default, the flow of fallback-17) a
+    # clock net is told by its driver's cell, which would also pass over
+    # data nets that synthesis buffers with clkbuf cells; with network, by
+    # its driver's place on a clock's network. On fallback-20's rounds both
+    # found the same drivers (run fallback-21): the two clkbuf_2 data nets
+    # left at 1.85 and 1.79 ns of slew at ss were made by the fourth
+    # round's routing, after its repair.
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    if { $::env(CFP_ECO_CLOCK_NETS) eq "network" } {
+      if { [sta::is_clock $driver] } {
+        continue
+      }
+    } elseif { [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [get_property [get_cells -of_objects $driver] ref_name]] } {
       continue
     }
     dict set drivers [get_full_name $net] $driver

@@ -75,3 +75,9 @@ fallback-17,spine,"final (GDS, full sign-off)",0.343,0.000,3.763,0.016,,71,0,436
 util30-c,spine,global route after tree (probe),-0.076,,3.624,0.051,,11256,,,57642,"probe: make floorplan place cts groute at 4 threads at commit a8eafc7 with flow/outline.py's outline at CFP_UTILIZATION=30 (core 2228.24 x 1536.80 um, die 2248.48 x 1558.56 um, 3,504,408 um2) and fallback-17's synthesis; 5,578 units of global-route overflow before repair, 11,256 after; stopped"
 fallback-18,spine,"final (GDS, full sign-off)",0.080,0.000,3.558,0.009,,92,0,454617,60629,"make signoff at 8 threads in a fresh clone of commit a8eafc7 (upper-tree mending at 0.15 ns, CFP_CTS_TREE_SLEW); tree step: 28 buffers moved, 172 added, balancing target 8.012 ns at ss; sign-off SIGNOFF FAIL with 26 passed, failed clocks (clk port skew 0.737 ns at ss, limit 0.5), electrical (20 slew pins, worst 1.601 ns, and 1 capacitance pin at ss), rebuilt and record; own clock report 0.258 ns at tt (15 of 7,993 tree pins); the mending is off since"
 fallback-19,spine,"final (GDS, full sign-off)",0.343,0.000,3.763,0.016,,71,0,436658,59516,"release run: make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release in a fresh clone of the release commit 64f87aa; every sign-off figure equal to fallback-17's, views equal to those in views/; SIGNOFF FAIL with 30 passed, only goals failed (the outline); own checks: utilization and clocks fail"
+PX19r,spine,clock tree (probe),,,,,,,,,,"probe: make cts at 3 threads on fallback-17's placement with CFP_CTS_TREE_SLEW=0.19 and CFP_CTS_DETOUR_STEP=400 (the settings of commit da71a1a); own clock report with placement parasitics: clk 0.140 ns at tt (0 of 7,698 tree pins over), hclk 0.137 ns, clk port skew 0.194 ns and mean arrival 7.043 ns at ss; 21 other tree-step probes in runs fallback, section 15"
+PX19r-route,spine,detailed route (probe),,,,,,,,,,"probe: make groute at 4 threads and make route at 6 threads from PX19r's tree; 81 units of global-route overflow before repair, 0 router violations; own clock report on the routed database, extracted: clk 0.253 ns at tt (8 of 7,733 tree pins over), hclk 0.164 ns (3 of 417), clk port skew 0.273 ns at ss"
+PX19r-eco,spine,ECO (probe),,,,,,,,,,"probe: make eco at 6 threads on PX19r-route with a trial ECO step that routed again every tree net over 0.19 ns at ss (42, 35, 34, 34 nets) and resized 6 clock gates to sdlclkp_4; own clock report: clk 0.254 ns at tt (8 pins), hclk 0.165 ns (3 pins); not committed"
+fallback-20,spine,"final (GDS, full sign-off)",0.115,0.000,3.660,0.006,,70,0,452863,60715,"make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record in a fresh clone of commit 0f6bcf6 (tree with repeaters round the macros, mending at 0.19 ns at ss); ECO rounds routed 463, 105, 52 and 36 nets again; sign-off SIGNOFF FAIL with 27 passed, failed electrical (41 slew pins, worst 1.85 ns, and 2 capacitance pins at ss) and rebuilt (views of fallback-17), open goals; clk port skew 0.268 ns at ss, clock-pin slew 106.93 ps at tt, 165.5 mW, IR 0.39%; own checks: utilization and clocks fail (clk 0.253 ns at tt, 9 of 7,733 tree pins; hclk 0.164 ns, 3 of 418)"
+fallback-20-eco5,spine,ECO (probe),,,,,,,,,,"probe: one more ECO round (make eco CFP_ECO_ROUNDS=1 at 6 threads, commit 0f6bcf6 with the ECO drive buffer telling clock nets by the clock network) on fallback-20's routed database, then make final and signoff run --only electrical: only hrdata[6] left over the slew limit at ss (1.27 ns)"
+fallback-21,spine,"final (GDS, full sign-off)",0.115,0.000,3.660,0.006,,70,0,452863,60715,"make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record in a fresh clone of commit 10785e3 (fallback-20's flow, the ECO drive buffer telling clock nets by the clock network); every stage and ECO round equal to fallback-20's; sign-off SIGNOFF FAIL with 27 passed, failed electrical (41 slew and 2 capacitance pins at ss) and rebuilt, open goals; own clock report as fallback-20's (clk 0.253 ns, hclk 0.164 ns at tt); the tree is off by default since"

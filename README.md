@@ -29,8 +29,15 @@ is the release commit's; fallback-19 repeated every one of them, and
 views/ holds fallback-17's views, which equal fallback-19's. Open: the
 outline (goal and starting utilization) and the project's own clock
 report, which judges every pin of the tree against 150 ps at tt (0.458
-ns, 507 of 6,899 tree pins over). Every open item is in
-`signoff/pending`.
+ns, 507 of 6,899 tree pins over). A fourth attempt at that report, a
+tree with repeaters round the macros (runs fallback-20 and fallback-21,
+clean `make signoff` runs of commits 0f6bcf6 and 10785e3), brought it to
+0.253 ns (9 of 7,733 tree pins) with the port skew kept, but its ECO
+rounds left 41 slew and 2 capacitance pins over at ss; that tree is off
+by default (`CFP_CTS_TREE_SLEW` empty; with it, and with
+`CFP_ECO_CLOCK_NETS` at its default, the last commit's flow runs
+fallback-17's steps, which no run of that commit has repeated), and the
+figures below are fallback-17's (runs/fallback.rst, section 15). Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,7 +45,8 @@ The figures come from run fallback-17 and its sign-off, unless another run
 is named. Runs are listed in `runs/runs.csv` and described in
 `runs/*.rst`, the fallback outline and its runs in `runs/fallback.rst`
 (the clean run, the upper-tree attempt fallback-18 and the 30% probe in
-section 14). The figures that sign-off records are in `runs/signoff.csv`
+section 14, the tree with repeaters round the macros and its runs
+fallback-20 and fallback-21 in section 15). The figures that sign-off records are in `runs/signoff.csv`
 (fallback-16's, which fallback-17's sign-off and the release run's record
 check matched, 16 of 16).
 
@@ -57,7 +65,7 @@ check matched, 16 of 16).
 | Static IR drop | 2% per rail | 0.35% (5.58 mV), 9 mW per SRAM, met5 pairs every 27.2 um | fallback-17 sign-off (ir) | met |
 | South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-17 own checks (scripts/check_pins.py) | met |
 | Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-17 own checks (tests/scan, tests/four_state) | met |
-| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | port skew 0.270 ns at ss for clk; clock-pin slew at tt 106.07 ps, no pin over; the own clock report, which also judges the tree's inner pins, finds 0.458 ns at tt (507 of 6,899 tree pins over, worst clkbuf_leaf_45_clk_regs/A) | fallback-17 sign-off (clocks), scripts/clock_report.tcl | sign-off met; own report open |
+| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | port skew 0.270 ns at ss for clk; clock-pin slew at tt 106.07 ps, no pin over; the own clock report, which also judges the tree's inner pins, finds 0.458 ns at tt (507 of 6,899 tree pins over, worst clkbuf_leaf_45_clk_regs/A); best so far 0.253 ns (9 of 7,733) with the tree that is off by default | fallback-17 sign-off (clocks), scripts/clock_report.tcl; fallback-20 own checks | sign-off met; own report open |
 | Routing, DRC, LVS, antennas | clean | global-route overflow 71 after repair on the guides; the sign-off finds 0 router violations, 0 DRC markers with the kit's deck, LVS clean and no antenna net | fallback-17 sign-off | met |
 | Electrical | slew 1.0 ns, Liberty capacitance | no pin over the slew, capacitance or fanout limit at any corner | fallback-17 sign-off (electrical) | met |
 | Sign-off in both modes at both corners | SIGNOFF PASS | release run: SIGNOFF FAIL with 30 checks passed and only goals failed (the outline); fallback-17's own sign-off: 29 passed, goals open, rebuilt failed on the views then in views/ (fallback-16's) | fallback-19 (release), fallback-17 | open (outline) |
@@ -75,11 +83,17 @@ check matched, 16 of 16).
 * The own clock report fails: 0.458 ns of tree-pin slew at tt for clk
   (507 of 6,899 tree pins over 150 ps, on 26 upper-tree clkbuf_16 nets)
   and 0.256 ns for hclk. The sign-off's clock-pin slew passes at 106.07
-  ps. Three attempts are listed in signoff/pending; the last, mending the
-  upper tree (CFP_CTS_TREE_SLEW, off by default), met it at the tree step
-  (0.140 ns) but the routed fallback-18 read 0.258 ns and 0.737 ns of clk
-  port skew at ss, over the sign-off's 0.5 ns (floorplan document,
-  section 8).
+  ps. The attempts are listed in signoff/pending. Mending the upper tree
+  (CFP_CTS_TREE_SLEW) met it at the tree step, but the routed fallback-18
+  read 0.258 ns and 0.737 ns of clk port skew at ss, because tree nets
+  across the SRAMs are routed round them; with repeaters along the paths
+  round the macros as well, the routed fallback-20 kept the port skew
+  (0.268 ns) and read 0.253 ns (9 of 7,733 tree pins, on four nets that
+  global routing takes the long way round full spots beside the SRAMs'
+  pin edges and one sdlclkp_1 output), but its repeaters fill the south
+  band below the SRAMs and its ECO rounds left 41 slew and 2 capacitance
+  pins over at ss, as did fallback-21; so it is off by default
+  (floorplan document, section 8).
 * The ECO's global route still takes some changed nets the long way round
   full spots of the spine; the drive buffer covers the electrical side of
   it, not the wire.
