@@ -67,7 +67,7 @@
    "+test=commit",
    "+test=reset,gates",
    "+test=handshake +verilator+rand+reset+2 +verilator+seed+3",
-   "+test=persist",
+   "+test=persist,realign",
    "+test=align"
   ]
  },

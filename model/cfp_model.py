@@ -387,66 +387,65 @@ class _PriorAlign:
     def __init__(self, frame_read):
         self.read = frame_read
         self.mode = None
-        self.q = 0
-        self.own = 0
-        self.frame = 0
-        self.seen_previous = False
-        self.lost = False
+        self.frame = -1
+        self.returned = -1
+        self.counted = False
         self.limit = 0
         self.errors = 0
 
-    def _par(self, word):
-        return (word >> 62) & 1
+    def _of(self, word):
+        # A returned word belongs to the first frame from the last one
+        # returned on that has its parity
+        ahead = ((word >> 62) & 1) != (self.returned & 1)
+        return self.returned + ahead, ahead and not word >> 63
 
-    def end_frame(self):
-        # Drain up to the frame's own first word
-        if self.mode != self.DRAIN:
-            return
+    def _pop(self, word):
+        frame, lost = self._of(word)
+        if lost and not self.counted:
+            self.errors += 1
+        self.returned = frame
+        self.counted = False
+        self.read.pop()
+
+    def _fault(self):
+        if not self.counted:
+            self.errors += 1
+        self.counted = True
+
+    def _drain(self):
         while True:
             word = self.read.head()
-            if word is None:
+            if word is None or self._of(word)[0] >= self.frame:
                 return
-            if word >> 63 and self._par(word) == self.own:
-                return
-            # A later word of this frame ahead of its first: the first is lost.
-            # After frame 0, only once the previous frame's words have shown.
-            if (not word >> 63 and self._par(word) == self.own and not self.lost
-                    and (self.frame == 0 or self.seen_previous)):
-                self.lost = True
-                self.errors += 1
-            if self._par(word) == self.q:
-                self.seen_previous = True
-            self.read.pop()
+            self._pop(word)
+
+    def end_frame(self):
+        if self.mode == self.DRAIN:
+            self._drain()
 
     def start_frame(self, frame, eligible, prior_count):
-        # Frame 0 has q = 1 and no prior, so it drains parity-1 words left
-        # from before the reset.
-        self.q = (frame - 1) & 1
-        self.own = frame & 1
         self.frame = frame
-        self.seen_previous = False
         self.limit = prior_count
-        eligible = eligible and not self.lost
-        self.lost = False
         if not eligible:
             self.mode = self.DRAIN
+            self._drain()
             return None
 
-        # First word of parity q decides
+        # Older words go, then the first word of frame - 1 decides
         while True:
             word = self.read.head()
             if word is None:
                 raise _Stall
-            if self._par(word) == self.q:
+            if self._of(word)[0] >= frame - 1:
                 break
-            self.read.pop()
-        self.seen_previous = True
-        if word >> 63:
-            self.read.pop()
+            self._pop(word)
+        if self._of(word)[0] == frame - 1 and word >> 63:
+            self._pop(word)
             self.mode = self.PRIOR
             return word
-        self.errors += 1
+        self._fault()
         self.mode = self.DRAIN
+        self._drain()
         return None
 
     def next_pixel(self, index):
@@ -454,19 +453,17 @@ class _PriorAlign:
             return None
         if index >= self.limit:
             self.mode = self.DRAIN
+            self._drain()
             return None
         word = self.read.head()
         if word is None:
             raise _Stall
-        if word >> 63 or self._par(word) != self.q:
-            # One word counts once: a later word of this frame also marks
-            # its first word lost
-            self.errors += 1
-            if not word >> 63 and self._par(word) == self.own:
-                self.lost = True
+        if word >> 63 or self._of(word)[0] != self.frame - 1:
+            self._fault()
             self.mode = self.DRAIN
+            self._drain()
             return None
-        self.read.pop()
+        self._pop(word)
         return word
 
 
@@ -569,6 +566,7 @@ def simulate(corr_beats, bmode_beats, frame_config, taps=5, frame_memory=None):
                 frame_count[frame] += 1
                 index += 1
                 serial += 1
+        alignment.end_frame()
         result.frames = frames
         result.framing_errors = framing_errors
     except _Stall:

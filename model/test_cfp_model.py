@@ -622,3 +622,26 @@ def test_dropped_beat_realigns_at_next_frame():
     assert (result.frames, result.framing_errors) == (2, 1)
     assert result.bmode[-2 * L:] == [9] * (2 * L)
     assert real_part(result.axial, len(result.axial) - 2 * L) == [300] * (2 * L)
+
+
+def test_prior_frame_does_not_depend_on_return_timing():
+    # Frame 1 leaves words of frame 0, frames 2 and 3 change LINE_LEN, and
+    # frames 4 and 5 take frames 3 and 4, however late the words come back
+    def lengths(f):
+        return Config(line_len=(L, L, 2 * L, L // 2, L // 2, L // 2)[f], persist_w=127)
+
+    frames = [flat_frame(4, re=1000), flat_frame(1, re=3000),
+              flat_frame(1, re=500, line_len=2 * L), flat_frame(1, re=800, line_len=L // 2),
+              flat_frame(1, re=0, line_len=L // 2), flat_frame(1, re=0, line_len=L // 2)]
+    starts = [0, 4 * L, 5 * L, 7 * L, 7 * L + L // 2, 8 * L, 8 * L + L // 2]
+    for lag in (0, 1, 3, 7):
+        def memory(words, lag=lag):
+            return words[:max(len(words) - lag, 0)]
+
+        result = run(frames, lengths, frame_memory=memory)
+        assert result.prior == ([False] * 4 * L + [True] * L + [False] * 2 * L + [False] * (L // 2)
+                                + [True] * L)
+        assert re_of(result, starts[1], starts[2]) == [2000] * L
+        assert re_of(result, starts[4], starts[5]) == [400] * (L // 2)
+        assert re_of(result, starts[5], starts[6]) == [200] * (L // 2)
+        assert (result.prior_errors, result.stalled) == (0, False)

@@ -102,46 +102,58 @@ module cfp_persistence
   // ---------------------------------------------------------------------
   // Frame state
   // ---------------------------------------------------------------------
-  logic        have_frame;
-  logic        frame_par;
-  logic [19:0] pixel_count;
-  logic [19:0] prior_count;
-  logic [9:0]  frame_len;
-  logic        persist_copy;
-  logic [7:0]  weight_copy;
-  logic        prior_mode;
-  logic        wait_start;
-  logic        wait_prior;
-  logic        first_lost;
-  logic        frame_zero;
-  logic        seen_previous;
+  localparam int LAG_BITS = 16;
 
-  logic        enter;
-  logic        enter_first;
-  logic        waiting;
-  logic        eligible;
-  logic        ask_start;
-  logic        ask_prior;
-  logic        ask_par;
-  logic        beyond;
-  logic        word_sof;
-  logic        word_par;
-  logic        word_match;
-  logic        take;
-  logic        fault;
-  logic        lack;
-  logic        discard;
-  logic        draining;
-  logic        drain_par;
-  logic        lost_before;
-  logic        seen_before;
-  logic        zero_now;
-  logic        drain;
-  logic        lost;
-  logic        marks_lost;
-  logic        sees_previous;
-  logic        resolve;
-  logic        next_par;
+  logic                have_frame;
+  logic                frame_par;
+  logic [19:0]         pixel_count;
+  logic [19:0]         prior_count;
+  logic [9:0]          frame_len;
+  logic                persist_copy;
+  logic [7:0]          weight_copy;
+  logic                prior_mode;
+  logic                wait_start;
+  logic                wait_prior;
+
+  // return position
+  // The frame memory returns the frames in order, so a returned word belongs
+  // to the first frame, from the last one returned (r) on, whose parity it
+  // carries. lag counts the frames started since r, so that the frame of a
+  // word never depends on the cycle in which it arrives.
+  logic [LAG_BITS-1:0] lag;
+  logic                lag_zero;
+  logic                lag_one;
+  logic                lag_two;
+  logic                return_par;
+  logic                head_counted;
+
+  logic                enter;
+  logic                enter_first;
+  logic                waiting;
+  logic                eligible;
+  logic                ask_start;
+  logic                ask_prior;
+  logic                beyond;
+  logic                word_sof;
+  logic                word_ahead;
+  logic                word_lost;
+  logic                now_zero;
+  logic                now_one;
+  logic                now_two;
+  logic                word_own;
+  logic                word_previous;
+  logic                word_older;
+  logic                take;
+  logic                fault;
+  logic                lack;
+  logic                discard;
+  logic                draining;
+  logic                drain;
+  logic                pop_ahead;
+  logic                count_error;
+  logic                resolve;
+  logic                next_par;
+  logic [LAG_BITS-1:0] lag_next;
 
   // requests
   // A pixel entering stage A asks for a word when it starts an eligible frame or
@@ -151,59 +163,60 @@ module cfp_persistence
   assign enter = advance & in_valid;
   assign enter_first = enter & in_side.sof;
   assign waiting = wait_start | wait_prior;
-  assign eligible = have_frame & !first_lost & (cfg_line_len == frame_len) & (pixel_count != COUNT_MAX);
+  assign eligible = have_frame & (cfg_line_len == frame_len) & (pixel_count != COUNT_MAX);
   assign beyond = (pixel_count == prior_count);
   assign ask_start = wait_start | (enter_first & eligible);
   assign ask_prior = wait_prior | (enter & !in_side.sof & prior_mode & !beyond);
-  assign ask_par = enter_first ? frame_par : ~frame_par;
+
+  // frame of the head word
+  // A word of parity other than r's belongs to r + 1, and without SOF it shows
+  // that the first word of r + 1 was lost. A first pixel entering starts frame f
+  // on this edge.
+  assign word_sof = prior_data[63];
+  assign word_ahead = prior_data[62] ^ return_par;
+  assign word_lost = word_ahead & !word_sof;
+  assign now_zero = lag_zero & !enter_first;
+  assign now_one = enter_first ? lag_zero : lag_one;
+  assign now_two = enter_first ? lag_one : lag_two;
+  assign word_own = now_zero | (word_ahead & now_one);
+  assign word_previous = word_ahead ? now_two : now_one;
+  assign word_older = !word_own & !word_previous;
 
   // word decision
-  assign word_sof = prior_data[63];
-  assign word_par = prior_data[62];
-  assign word_match = prior_valid & (word_par == ask_par);
-
   always_comb begin
     if (ask_start) begin
-      take = word_match & word_sof;
-      fault = word_match & !word_sof;
+      take = prior_valid & word_previous & word_sof;
+      fault = prior_valid & !word_older & !(word_previous & word_sof);
     end else begin
-      take = ask_prior & word_match & !word_sof;
-      fault = ask_prior & prior_valid & (word_sof | !word_match);
+      take = ask_prior & prior_valid & word_previous & !word_sof;
+      fault = ask_prior & prior_valid & !(word_previous & !word_sof);
     end
   end
 
   assign lack = (ask_start | ask_prior) & !take & !fault;
-  assign discard = ask_start & prior_valid & !word_match;
+  assign discard = ask_start & prior_valid & word_older;
   assign resolve = waiting & (take | fault);
 
   // drain
-  // A frame without a prior, or past N(f-1) - 1, drops every word but its own
-  // first one. A later word of its own ahead of that one means the first word
-  // was lost, once a word of the previous frame has shown (or in frame 0),
-  // because earlier words of that parity are left from frame f - 2. On the edge
-  // a first pixel enters, the new frame's rules apply. Nothing drains before
-  // the first frame.
+  // A frame without a prior, or past N(f-1) - 1, drops every word of the frames
+  // before it as it arrives and keeps its own. Nothing drains before the first
+  // frame, since every word is then at least as new as the frame to come.
   assign draining = enter_first ? !eligible : (have_frame & !prior_mode & !waiting & !ask_prior);
-  assign drain_par = next_par;
-  assign lost_before = !enter_first & first_lost;
-  assign seen_before = !enter_first & seen_previous;
-  assign zero_now = enter_first ? !have_frame : frame_zero;
-  assign drain = draining & prior_valid & !(word_sof & (word_par == drain_par));
-  assign lost = drain & !word_sof & (word_par == drain_par) & !lost_before & (zero_now | seen_before);
-
-  // A prior-mode error on a later word of this frame marks its first word lost
-  // without a second count.
-  assign marks_lost = fault & ask_prior & !word_sof & (word_par == drain_par);
-  assign sees_previous = (take | fault | drain) & (word_par != drain_par);
+  assign drain = draining & prior_valid & !word_own;
 
   // Drains and discards pop whether or not the pipeline advances. The top drops
   // advance on the edge after hold_next, so a waiting pixel never meets an
   // advancing edge before its word has been fetched.
   assign prior_pop = take | discard | drain;
   assign hold_next = lack;
+  assign pop_ahead = prior_pop & word_ahead;
+
+  // A lost first word counts once, whether a pixel refuses it or it is popped.
+  assign count_error = (fault | (prior_pop & word_lost)) & !head_counted;
 
   // frame bookkeeping
   assign next_par = (enter_first & have_frame) ? ~frame_par : frame_par;
+  assign lag_next = lag + LAG_BITS'(enter_first) - LAG_BITS'(pop_ahead);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,6 +237,28 @@ module cfp_persistence
       weight_copy <= cfg_persist_w;
     end else if (enter && pixel_count != COUNT_MAX) begin
       pixel_count <= pixel_count + 20'd1;
+    end
+  end
+
+  // return position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= '0;
+      lag_zero <= 1'b1;
+      lag_one <= 1'b0;
+      lag_two <= 1'b0;
+      return_par <= 1'b1;
+      head_counted <= 1'b0;
+    end else begin
+      lag <= lag_next;
+      lag_zero <= (lag_next == LAG_BITS'(0));
+      lag_one <= (lag_next == LAG_BITS'(1));
+      lag_two <= (lag_next == LAG_BITS'(2));
+      return_par <= return_par ^ pop_ahead;
+      if (prior_pop)
+        head_counted <= 1'b0;
+      else if (fault)
+        head_counted <= 1'b1;
     end
   end
 
@@ -249,17 +284,10 @@ module cfp_persistence
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_lost <= 1'b0;
-      frame_zero <= 1'b0;
-      seen_previous <= 1'b0;
+    if (!rst_n)
       prior_error <= 1'b0;
-    end else begin
-      first_lost <= lost_before | lost | marks_lost;
-      frame_zero <= zero_now;
-      seen_previous <= seen_before | sees_previous;
-      prior_error <= fault | lost;
-    end
+    else
+      prior_error <= count_error;
   end
 
   // ---------------------------------------------------------------------

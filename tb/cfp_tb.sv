@@ -2372,6 +2372,82 @@ module cfp_tb;
     poll(ERROR, 32'h2, 32'h2, 50, "persist: ERROR.PRIOR");
   endtask
 
+  // Until the frame memory has handed every word back
+  task automatic realign_returned(string what);
+    int waited;
+
+    waited = 0;
+    while (fm_word.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        finish_fail({what, ": the frame memory kept its words"});
+      end
+    end
+  endtask
+
+  // One eligible frame, two without a prior, then three of 20 pixels, while
+  // the frame memory returns after 300 cycles or m_fwr is held
+  task automatic realign_late(string what, bit held);
+    int g;
+
+    commit_set(2, what);
+    fork
+      core_reset(6, -1);
+    join_none
+    #(0.1);
+    wait (rst_n);
+    wait_ready(what);
+    fm_latency = 1;
+    g = arm(2);
+    play(2);
+    wait_group(g, {what, ": frame 0"});
+    realign_returned(what);
+
+    if (held) begin
+      sink_stall[1] = 1 << 30;
+    end else begin
+      fm_latency = 300;
+    end
+    void'(arm(3));
+    play(3);
+    commit_set(3, what);
+    void'(arm(4));
+    play(4);
+    commit_set(4, what);
+    g = arm(5);
+    play(5);
+    if (held) begin
+      repeat (400) @(posedge clk);
+      sink_stall[1] = 0;
+    end
+    wait_group(g, {what, ": frames 1 to 5"});
+    check_counts(5, what);
+    fm_latency = 1;
+  endtask
+
+  // Leftover words of frame 0 ahead of a LINE_LEN change, then frames that
+  // take their prior after frames without one
+  task automatic test_realign();
+    int g;
+
+    start_run();
+    fm_latency = 1;
+    commit_set(0, "realign leftovers");
+    g = arm(0);
+    play(0);
+    wait_group(g, "realign leftovers: frames 0 and 1");
+    realign_returned("realign leftovers");
+    commit_set(1, "realign leftovers");
+    g = arm(1);
+    play(1);
+    wait_group(g, "realign leftovers: frames 2 to 4");
+    check_counts(1, "realign leftovers");
+
+    realign_late("realign late memory", 1'b0);
+    realign_late("realign held m_fwr", 1'b1);
+  endtask
+
   // Realignment after dropped beats and mid-line restarts, then a commit in
   // a continuous stream of one-line frames, shorter than the pipeline
   task automatic test_align();
@@ -3099,6 +3175,8 @@ module cfp_tb;
       test_persist();
     end else if (test_name == "align") begin
       test_align();
+    end else if (test_name == "realign") begin
+      test_realign();
     end else if (test_name == "gates") begin
       test_gates();
     end else begin

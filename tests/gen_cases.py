@@ -707,8 +707,52 @@ def case_align():
     return case
 
 
+def case_realign():
+    rng = random.Random(1012)
+    long64 = Config(taps=TAPS, color_en=1, persist_en=1, line_len=64, persist_w=0x7F, power_min=30)
+    short32 = Config(**{**long64.__dict__, "line_len": 32})
+    b16 = Config(**{**long64.__dict__, "line_len": 16})
+    b24 = Config(**{**long64.__dict__, "line_len": 24})
+    b20 = Config(**{**long64.__dict__, "line_len": 20})
+
+    # Frame 1 leaves 192 words of frame 0, and frame 2 changes LINE_LEN
+    a_frames = ([flow_frame(rng, 64, 4, 0.3), flow_frame(rng, 64, 1, 1.1)]
+                + [flow_frame(rng, 32, 1, 2.0 + f) for f in range(3)])
+    a_corr, a_bmode = beats(a_frames)
+    a_result = run(a_corr, a_bmode, lambda f: long64 if f < 2 else short32,
+                   pixels=frames_of(a_frames))
+    a_prior = [sum(a_result.prior[i] for i, f in enumerate(a_result.frame) if f == g)
+               for g in range(5)]
+    expect(a_prior == [0, 64, 0, 32, 32], f"leftover case priors {a_prior}")
+
+    # Two frames without a prior between frame 1 and the frames of 20
+    b_frames = ([flow_frame(rng, 16, 1, 0.5), flow_frame(rng, 16, 1, 1.5),
+                 flow_frame(rng, 24, 1, 2.5)] + [flow_frame(rng, 20, 1, 3.5 + f) for f in range(3)])
+    b_corr, b_bmode = beats(b_frames)
+    b_configs = [b16, b16, b24, b20, b20, b20]
+    b_result = run(b_corr, b_bmode, lambda f: b_configs[f], pixels=frames_of(b_frames))
+    b_prior = [sum(b_result.prior[i] for i, f in enumerate(b_result.frame) if f == g)
+               for g in range(6)]
+    expect(b_prior == [0, 16, 0, 0, 20, 20], f"ineligible frames case priors {b_prior}")
+
+    case = Case("realign")
+    for index, cfg in enumerate((long64, short32, b16, b24, b20)):
+        case.set(index, cfg)
+    for result, parts in ((a_result, ((0, 1), (2, 3, 4))),
+                          (b_result, ((0,), (1,), (2,), (3, 4, 5)))):
+        frames = a_frames if result is a_result else b_frames
+        for members in parts:
+            lo, hi = frame_slice(result, set(members))
+            p_corr, p_bmode = beats([frames[f] for f in members])
+            counts = (max(members) + 1, 0, 0)
+            case.segment(p_corr, p_bmode, color=result.color[lo:hi],
+                         words=result.frame_words[lo:hi], counts=counts)
+    return case
+
+
 CASES_ALL = [case_workload, case_gaps, case_random, case_starve, case_framing, case_ahb,
-             case_commit, case_reset, case_handshake, case_persist, case_align]
+             case_commit, case_reset, case_handshake, case_persist, case_align,
+             case_realign]
 
 
 def main():
