@@ -150,7 +150,8 @@ below, from the SDC.
    hclk   20.0 ns       50 ns         0.60 ns          0.05 ns
    =====  ============  ============  ===============  ==============
 
-Cell and net delays are derated by 5% early and late, and the SRAMs by 10%.
+Cell and net delays are derated by 5% early and late, and the SRAMs' delays and
+setup and hold checks by 10%.
 Every crossing between the clocks is a two-flop synchronizer or data held
 under one by a four-phase handshake, and is bounded to 12.5 ns.
 
