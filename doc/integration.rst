@@ -294,8 +294,9 @@ The DMA must keep the rules below, or the block stops.
   buffer holds the next frame's prior and can stay full for a whole frame.
 * It is reset, or its read queue flushed, with ``rst_n``. The block cannot
   tell an old frame that starts with SOF = 1 and PAR = 0 from its own frame
-  0. A return that starts within a frame, and words left from before a core
-  reset, are discarded, and that frame has no prior.
+  0. Words left from before a core reset with PAR = 1 are dropped. One with
+  SOF = 0 and PAR = 0, and a return that starts within frame 0, count one
+  prior error, and frame 1 has no prior (interface, section 4.5).
 * It runs whenever the block runs. The streams keep running while
   persistence is off.
 

@@ -258,53 +258,58 @@ The frame word of every pixel is written in both cases.
 4.5  Prior frame alignment
 --------------------------
 
-Frame f (counted from 0 at core reset) takes its prior from frame f - 1.
-The frame memory must return, in order, the words that the block wrote since
-its last core reset. Words of a frame that was already in flight at the
-reset, and a return that starts in the middle of a frame, are tolerated and
-discarded. A return that leaves out a whole frame stalls the block.
+Frame f (counted from 0 at core reset) takes its prior from frame f - 1:
+word i of frame f - 1 is the prior of pixel i of frame f. The frame memory
+must return every frame that the block wrote since its last core reset, in
+order and each from its word 0 (integration, section 7).
 
-Let N(f-1) be the number of words written for frame f - 1 and q = (f - 1)
-mod 2. Frame f is eligible for a prior when f >= 1, its LINE_LEN equals that
-of frame f - 1, N(f-1) is below 2^20 - 1, and frame f - 1 did not lose its
-first word (below).
+The frame that a returned word belongs to follows from the returned words
+alone, and never from the cycle in which a word arrives. The block keeps r,
+the frame of the last word that it has taken or dropped, which is -1 after a
+core reset. A word whose PAR equals r mod 2 belongs to frame r, and any other
+word to frame r + 1. A word of frame r + 1 with SOF = 0 shows that the first
+word of that frame was lost, and the prior error count is then incremented
+once for the frame.
 
-* At the first pixel of an eligible frame, words whose PAR is not q are
-  discarded, waiting where none is present. The first word with PAR = q
-  decides: with SOF = 1 the frame is in prior mode and the word is the prior
-  of pixel 0; with SOF = 0 the prior error count is incremented and the frame
-  has no prior.
+Let N(f-1) be the number of words written for frame f - 1. Frame f is
+eligible for a prior when f >= 1, its LINE_LEN equals that of frame f - 1,
+and N(f-1) is below 2^20 - 1.
+
+* At the first pixel of an eligible frame, the words of frames before f - 1
+  are dropped, one a cycle, and the first word of frame f - 1 decides,
+  waiting where none is present. With SOF = 1 the frame is in prior mode and
+  the word is the prior of pixel 0. With SOF = 0 the frame has no prior.
 * In prior mode, pixel i (1 <= i < N(f-1)) takes the next word as its prior,
-  waiting where none is present. A word with SOF = 1 or PAR other than q is a
-  prior error: the count is incremented, the word is kept, and the rest of
-  the frame has no prior.
-* A pixel without a prior takes no word. While a frame has no prior, and
-  after pixel N(f-1) - 1, every word is discarded as it arrives, without
-  stalling the pipeline, except a word with SOF = 1 and PAR = f mod 2, which
-  is kept. That word is the frame's own first word and the next frame's
-  prior. A word with SOF = 0 and PAR = f mod 2 discarded before it means that
-  the frame's first word was lost, provided f = 0 or a word with PAR = q has
-  already been taken or discarded during frame f (earlier words of that
-  parity are left from frame f - 2). The prior error count is then
-  incremented and frame f + 1 is not eligible, so that it never waits for
-  that word.
-* One word increments the prior error count at most once. A prior error on a
-  word with SOF = 0 and PAR = f mod 2 also marks the frame's first word as
-  lost.
-* An ineligible frame has no prior, and the prior error count is unchanged.
+  waiting where none is present. Any word other than a word of frame f - 1
+  with SOF = 0 is a prior error: the count is incremented, the word is kept,
+  and the rest of the frame has no prior.
+* A frame that is not eligible has no prior. While a frame has no prior, and
+  after its pixel N(f-1) - 1, the words of frame f - 1 and of the frames
+  before it are dropped as they arrive, without holding the pipeline. This
+  includes words left over from a frame longer than the one after it.
+* Words of frame f and later frames are kept for the frames that follow.
+* One word increments the prior error count at most once.
 
 The first pixel of an eligible frame, and a pixel in prior mode, whose word
 has not arrived hold the pipeline. Where a frame is shorter than the one
-before it, the words left over are discarded at the next frame's first pixel,
-which holds the pipeline for as many cycles as there are such words. No pixel
-of the first frame after a core reset has a prior, and that frame discards
-words left from before the reset up to its own first word. A frame left from
-before the reset that starts with SOF = 1 and PAR = 0 cannot be told from
-frame 0, so the frame memory must not start a new frame of old words after a
-core reset.
+before it and the next frame is eligible, the words left over are dropped at
+the next frame's first pixel, which holds the pipeline for as many cycles as
+there are such words still to drop. No pixel of the first frame after a
+core reset has a prior.
+
+Words of a frame that was in flight at a core reset may still be returned
+after it. Those with PAR = 1 belong to frame -1 and are dropped during frame
+0. The first word with PAR = 0 is taken as frame 0's, so an old word with
+SOF = 0 and PAR = 0 that arrives before frame 0's first word counts one prior
+error, and frame 1 has no prior. A return that starts in the middle of frame
+0 does the same. A frame left from before the reset that starts with SOF = 1
+and PAR = 0 cannot be told from frame 0, so the frame memory must not start a
+new frame of old words after a core reset. A return that leaves out a whole
+frame stalls the block. The block counts up to 65,535 frames started after
+frame r, so the frame memory must not hold back more frames than that.
 
 The frame rules and the stream handshakes are the same when CTRL.PERSIST_EN
-is 0: the prior words are taken and discarded alike, and only the arithmetic
+is 0: the prior words are taken and dropped alike, and only the arithmetic
 ignores them.
 
 4.6  Velocity, variance and power code

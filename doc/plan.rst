@@ -276,9 +276,10 @@ or left it open.
                                                                                   exactly for every weight with no extra bits,
                                                                                   and a deterministic result is bit-exact
                                                                                   against the model
-   frame word                     flag and persisted values                       adds a frame parity bit, so that the words of
-                                                                                  a skipped frame can be told from the next
-                                                                                  frame's; power keeps 22 bits
+   frame word                     flag and persisted values                       adds a frame parity bit, so that each returned
+                                                                                  word is placed in its frame counted from the
+                                                                                  last one returned, whenever it arrives; power
+                                                                                  keeps 22 bits
    prior after enabling           the first frame after enabling takes itself     the streams run while persistence is off and
    persistence                    as prior                                        carry P = S, so that frame takes the previous
                                                                                   frame, which is the unpersisted image
