@@ -221,20 +221,21 @@ run during a reset. The resets are listed below.
    ``rst_n``    4 ``clk`` cycles   the pipeline, the line-buffer and FIFO pointers, the
                                    alignment lock, the frame and error counters and the core
                                    copy of the configuration, and holds every stream ``tready``
-                                   and ``tvalid`` low until the reload ends
+                                   and ``tvalid`` low until the reload starts
    ``hresetn``  4 ``hclk`` cycles  the staging registers, to their defaults, while the core
                                    keeps its copy until the next commit
    ===========  =================  ============================================================
 
 ``rst_n`` is timed as an asynchronous input bounded to 12.5 ns, and
-``hresetn`` is released on a rising ``hclk`` edge within the AHB-Lite budget.
-When ``rst_n`` ends, the core reloads the committed set over the commit
-handshake and accepts no stream beat until it has it, which STATUS.CORE_READY
-shows. Each side waits 7 cycles of its own clock after its synchronized
-reset before it starts a handshake. An AHB-Lite transfer in the first
-``hclk`` cycle after ``hresetn`` rises is held with ``hreadyout`` low until
-the synchronized reset ends, and then completes. With both resets together
-the core loads the defaults once both have ended.
+``hresetn`` is released on a rising ``hclk`` edge within the AHB-Lite
+budget. When ``rst_n`` ends, the core reloads the committed set over the
+commit handshake. It accepts no stream beat before the load starts, which
+STATUS.CORE_READY shows, and no ``tuser`` beat before the load has ended.
+Each side waits 7 cycles of its own clock after its synchronized reset
+before it starts a handshake. An AHB-Lite transfer whose address phase falls
+on the first or second ``hclk`` edge after ``hresetn`` rises is held with
+``hreadyout`` low until the synchronized reset ends, and then completes.
+With both resets together the core loads the defaults once both have ended.
 
 6  Pixel streams and latency
 ============================
@@ -248,12 +249,13 @@ In a continuous stream (both inputs valid and every output ready in every
 cycle), each color pixel leaves ``m_color`` exactly 21 cycles after its
 correlation beat, line and frame ends included. With gaps a pixel leaves at
 most 21 cycles after the beat that completes its kernel, which is the later
-of the correlation and B-mode beats j + 1 (K = 3), or the line's last beat
-for the line's last pixel. Frame-start holds for the prior frame (section 7)
-and configuration loads (section 8) add to this. The sign-off bench of run
-fallback-17 measured 21 cycles for each of the 10,240 pixels of the
-continuous workload and 20 to 21 cycles for the 960 pixels of the run with
-gaps.
+of the correlation and B-mode beats j + 1 (K = 3), or for the line's last
+pixel the later of the two inputs' last beats of the line. Frame-start holds
+for the prior frame (section 7) and configuration loads (Huelva-CFP
+color-flow post-processor: interface, section 4.1) add to this. The sign-off
+bench of run fallback-17 measured 21 cycles for each of the 10,240 pixels of
+the continuous workload and 20 to 21 cycles for the 960 pixels of the run
+with gaps.
 
 The scan converter pairs each color pixel with its B-mode pixel and frame
 tags by delaying them the same 21 cycles. ``m_color_tuser`` and
@@ -267,8 +269,7 @@ of its own line.
 
 The correlation and B-mode inputs must carry the same framing. After a core
 reset or a framing error the block discards beats on each input, separately,
-until that input's next ``tuser`` beat, and restarts at that frame. A frame
-start is delayed by at most 20 cycles after a commit.
+until that input's next ``tuser`` beat, and restarts at that frame.
 
 7  Frame memory
 ===============
@@ -348,16 +349,18 @@ power-up is:
 Staging writes while a commit is pending do not change the committed set. A
 second COMMIT while one is pending sets COMMIT_QUEUED and commits the
 staging set of the moment the first ends. A core reset alone reloads the
-committed set, and STATUS.CORE_READY is 1 once the core has it. An AHB-Lite
-reset alone leaves the core running with its copy until the next COMMIT.
+committed set, and STATUS.CORE_READY is 1 once the load has started. An
+AHB-Lite reset alone leaves the core running with its copy until the next
+COMMIT.
 
 9  Scan and test
 ================
 
 ``test_mode`` = 1 bypasses both reset synchronizers and turns every clock
-gate on. In functional operation ``scan_en`` and ``test_mode`` are held low,
-and every ``scan_out`` then reads 0. The six chains of run fallback-17 are
-given below.
+gate on, and both resets must be applied after it (Huelva-CFP color-flow
+post-processor: interface, section 7). In functional operation ``scan_en``
+and ``test_mode`` are held low, and every ``scan_out`` then reads 0. The six
+chains of run fallback-17 are given below.
 
 .. table:: Scan chains (fallback-17)
 

@@ -16,6 +16,7 @@ and a first-order persistence filter before velocity and variance are
 computed. The persisted frame leaves on a frame-write stream and returns one
 frame later on a frame-read stream. The core runs on ``clk`` (80 MHz) and the
 AHB-Lite register file on ``hclk`` (50 MHz), which is asynchronous to it.
+The two clocks may have any ratio up to 1:4 either way.
 
 The axial kernel length K is the parameter ``AXIAL_TAPS`` of ``cfp_top``.
 The RTL supports K = 3 and 5, and h = (K - 1) / 2 below is its half length.
@@ -176,8 +177,8 @@ position x (0 to LINE_LEN - 1) and a locked state.
 * While the core has a configuration load pending, the unit takes no
   ``tuser`` beat, so that a load is never delayed for ever by frames shorter
   than the pipeline. The load stays pending until every unit holds the new
-  set (section 6.3). This delays a frame start by at most 28 cycles after a
-  commit.
+  set (section 6.3). This delays a frame start by at most 28 cycles of the
+  pipeline enable after a commit.
 * A line whose last beat has not arrived keeps its last h pixels in the
   axial FIR until it does.
 
@@ -367,9 +368,10 @@ In a continuous stream (both inputs valid in every cycle and every output
 ready), every pixel leaves ``m_color`` exactly 21 cycles after its
 correlation beat: a beat that transfers on edge E leaves on edge E + 21. With
 gaps, a pixel leaves at most 21 cycles after the beat that completes its
-kernel, which is beat j + h, or the line's last beat for the last h pixels.
-Since a pixel is formed only when both inputs have delivered their beats, the
-completing beat is the later of the correlation and B-mode beats j + h.
+kernel. Since a pixel is formed only when both inputs have delivered their
+beats, the completing beat is the later of the correlation and B-mode beats
+j + h, and for the last h pixels of a line the later of the two inputs' last
+beats of the line.
 Frame-start holds (section 4.5) and commits (section 4.1) add to these
 figures.
 The throughput is one pixel per cycle.
@@ -406,7 +408,7 @@ loads (section 6.3). Reads return the staging value.
    ======  =============  ======  ==========  ==============================================
    0x000   ID             RO      0x0CF0KK01  [15:8] K, [7:0] revision 1
    0x004   CTRL           RW      0x00000003  [0] COLOR_EN, [1] PERSIST_EN
-   0x008   COMMIT         WO      --          write with [0] = 1 requests a commit
+   0x008   COMMIT         WO      --          write with [0] = 1 requests a commit, reads 0
    0x00C   STATUS         RO      0x00000000  [0] COMMIT_PENDING, [1] COMMIT_QUEUED,
                                               [2] CORE_READY, [3] LOCKED
    0x010   ERROR          RW1C    0x00000000  [0] FRAMING, [1] PRIOR
@@ -505,7 +507,8 @@ Both clocks run during a reset.
   a level that stays up until the load starts, so a reload cut off by
   ``hresetn`` is served again after the settle time, with the committed set
   of that moment. A load that has started ends with the set it started
-  with.
+  with. When ``hresetn`` falls less than 10 ``clk`` cycles after ``rst_n``
+  rises, the reload carries either the committed set or the defaults.
 * ``hresetn`` clears the request of the commit handshake at once. The
   committed set is not cleared by the reset. Each side starts no handshake
   for 7 cycles of its own clock after its synchronized reset ends, so that an
@@ -514,18 +517,17 @@ Both clocks run during a reset.
   at which the handshake's request and acknowledge are both low, so a load
   that the core is making at the reset never sees a change. The core's
   snapshot register is likewise not cleared by ``rst_n``. The settle time
-  holds for clock ratios up to 1:4 either way.
+  covers the clock ratios of section 1.
 * STATUS.CORE_READY is read from the last snapshot, so it can still show 1
   for about 10 ``hclk`` cycles after ``rst_n`` falls.
-* An AHB-Lite transfer whose address phase falls on the first ``hclk`` edge
-  after ``hresetn`` rises is captured, and ``hreadyout`` stays low until the
-  synchronized reset has ended. The transfer then completes normally.
+* An AHB-Lite transfer whose address phase falls on the first or second
+  ``hclk`` edge after ``hresetn`` rises is captured, and ``hreadyout`` stays
+  low until the synchronized reset has ended. The transfer then completes
+  normally.
 * With both resets together, the committed set takes its defaults and the
   core loads them when both have ended. A COMMIT written before the default
   load is copied after it, so staging writes made right after ``hresetn``
   are never lost.
 * In ``test_mode`` the synchronizers are bypassed and every clock gate is on.
-  Pixels taken while ``test_mode`` is high are not defined. When it falls
-  without a core reset, the line buffer writes and reads the positions of
-  the current line out of order until that line ends, so the color pixels
-  of that line and the next two are not defined either.
+  After ``test_mode`` has been 1, the state of the block is not defined until
+  both resets have been applied.

@@ -89,8 +89,8 @@ The scan converter delays its B-mode and frame tags by a fixed count, so the
 latency is fixed, not only bounded. The units above add up to 12 + h + (9 -
 h) = 21 cycles from a correlation beat to its pixel's output beat, for every
 pixel of a continuous stream. The last h pixels of a line are completed by
-the line's last beat, so from the completing beat the latency is 21 - h for
-most pixels and at most 21 for those.
+the later of the two inputs' last beats of the line, so from the completing
+beat the latency is 21 - h for most pixels and at most 21 for those.
 
 The lateral filter's source selection and three 8 x 24 products do not fit
 one cycle together with their reduction, so the filter has three stages. The
@@ -156,7 +156,9 @@ table.
 The receive registers sit behind one clock gate per unit. In ``test_mode``
 every gate is open, so each word also selects its own bus cycle on the data
 side, and the bus repeats all eight words. The units' copies then follow the
-committed set within 9 cycles, as every other register set does.
+committed set within 9 cycles. The rest of the block's state is not kept in
+step, so it needs both resets after ``test_mode`` has been 1 (Huelva-CFP
+color-flow post-processor: interface, section 7).
 
 4  Memories
 ===========

@@ -770,7 +770,8 @@ module cfp_tb;
         fail($sformatf("pixel %0d latency %0d cycles, expected %0d", index, lat, LATENCY));
       end
     end else begin
-      // Kernel completes with beat j + h, or the last beat of the line
+      // Kernel completes with the later of the two inputs' beats j + h, or of
+      // their last beats of the line
       last = index;
       for (int k = 0; k < HALF; k++) begin
         if (last + 1 >= seg_ncolor[seg] || color_mem[seg_color0[seg] + last][33]) begin
@@ -955,7 +956,7 @@ module cfp_tb;
       return;
     end
 
-    // Stream handshakes stay low in reset and until the reload is done
+    // Stream handshakes stay low in reset and until the reload starts
     if (!rst_n) begin
       rst_was_low = 1'b1;
     end else if (rst_was_low) begin
