@@ -2447,6 +2447,22 @@ module cfp_tb;
 
     realign_late("realign late memory", 1'b0);
     realign_late("realign held m_fwr", 1'b1);
+
+    // Return from word 5 of frame 0, then a LINE_LEN change
+    fork
+      core_reset(6, 6);
+    join_none
+    #(0.1);
+    wait (rst_n);
+    wait_ready("realign lost first word");
+    g = arm(6);
+    play(6);
+    wait_group(g, "realign lost first word: frame 0");
+    commit_set(2, "realign lost first word");
+    g = arm(7);
+    play(7);
+    wait_group(g, "realign lost first word: frames 1 and 2");
+    check_counts(7, "realign lost first word");
   endtask
 
   // Realignment after dropped beats and mid-line restarts, then a commit in

@@ -735,6 +735,17 @@ def case_realign():
                for g in range(6)]
     expect(b_prior == [0, 16, 0, 0, 20, 20], f"ineligible frames case priors {b_prior}")
 
+    # A return that starts within frame 0, and a frame 1 without a prior that
+    # drops the rest of frame 0 and counts its lost first word
+    c_frames = [flow_frame(rng, 20, 1, 4.2), flow_frame(rng, 16, 1, 5.1),
+                flow_frame(rng, 16, 1, 5.9)]
+    c_corr, c_bmode = beats(c_frames)
+    c_result = run(c_corr, c_bmode, lambda f: b20 if f == 0 else b16,
+                   frame_memory=lambda words: words[5:], pixels=frames_of(c_frames), prior=1)
+    c_prior = [sum(c_result.prior[i] for i, f in enumerate(c_result.frame) if f == g)
+               for g in range(3)]
+    expect(c_prior == [0, 0, 16], f"lost first word case priors {c_prior}")
+
     case = Case("realign")
     for index, cfg in enumerate((long64, short32, b16, b24, b20)):
         case.set(index, cfg)
@@ -747,6 +758,11 @@ def case_realign():
             counts = (max(members) + 1, 0, 0)
             case.segment(p_corr, p_bmode, color=result.color[lo:hi],
                          words=result.frame_words[lo:hi], counts=counts)
+    for members, skip, counts in (((0,), 5, (1, 0, 0)), ((1, 2), 0, (3, 0, 1))):
+        lo, hi = frame_slice(c_result, set(members))
+        p_corr, p_bmode = beats([c_frames[f] for f in members])
+        case.segment(p_corr, p_bmode, color=c_result.color[lo:hi],
+                     words=c_result.frame_words[lo:hi], skip=skip, counts=counts)
     return case
 
 
