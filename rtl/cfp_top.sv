@@ -167,7 +167,7 @@ module cfp_top
   logic [1:0]  bmode_count;
   logic [1:0]  frd_count;
   logic [1:0]  fwr_count;
-  logic [9:0]  prefetch_count;
+  logic        prefetch_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
   cfp_stream_slice #(
@@ -221,7 +221,7 @@ module cfp_top
   logic        prior_valid;
   logic [63:0] prior_data;
   logic        prior_pop;
-  logic        prefetch_full;
+  logic [9:0]  prefetch_count;
   logic        word_valid;
   logic [63:0] word_data;
   logic        writeback_push;
@@ -231,8 +231,9 @@ module cfp_top
   logic [9:0]  writeback_count;
   logic        writeback_full;
 
-  // prefetch stops at its almost_full level of 508 words, so no word is dropped
-  assign frd_pop = frd_valid && !prefetch_full;
+  // The skid buffer pops on the FIFO's registered count, the same test that
+  // admits a push, so the prefetch side fills all 512 entries.
+  assign frd_pop = frd_valid && (prefetch_count != 10'd512);
 
   cfp_frame_fifo u_prefetch (
     .clk         (clk),

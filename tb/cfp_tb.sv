@@ -2816,6 +2816,50 @@ module cfp_tb;
     info($sformatf("%s: %0d words, %0d of them lost in the slots", what, GATES_WORDS, lost));
   endtask
 
+  // Frame words returned while no frame runs are all kept, in the prefetch
+  // buffer and the input skid buffer ahead of it. s_frd_tready then stays
+  // low while a word is presented.
+  localparam int PREFETCH_WORDS = 512;
+  localparam int SKID_WORDS     = 2;
+
+  task automatic gates_depth();
+    string what;
+    int    offered;
+    int    taken;
+
+    what = "prefetch depth";
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    gates_core_reset();
+    offered = PREFETCH_WORDS + SKID_WORDS + GATES_WORDS;
+    for (int i = 0; i < offered; i++) begin
+      fm_word.push_back({32'(i), 32'(GATES_RAMP)});
+      fm_time.push_back(0);
+    end
+    taken = 0;
+    for (int still = 0; still < GATES_SETTLE; still++) begin
+      @(posedge clk);
+      if (offered - fm_word.size() != taken) begin
+        taken = offered - fm_word.size();
+        still = 0;
+      end
+    end
+    if (!s_frd_tvalid || s_frd_tready) begin
+      fail($sformatf("%s: s_frd_tvalid %0b, s_frd_tready %0b after %0d words", what,
+                     s_frd_tvalid, s_frd_tready, taken));
+    end
+    if (taken != PREFETCH_WORDS + SKID_WORDS) begin
+      fail($sformatf("%s: %0d words taken, expected %0d", what, taken,
+                     PREFETCH_WORDS + SKID_WORDS));
+    end
+    info($sformatf("%s: %0d words taken before s_frd_tready stayed low", what, taken));
+    gates_core_reset();
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+  endtask
+
   // Frame 1 takes frame 0's words as priors, from the prefetch buffer. Its
   // beats stop after GATES_GAP_AT, so the three output slots of the buffer
   // stand still with the priors of the pixels behind the gap. In test_mode
@@ -3055,7 +3099,8 @@ module cfp_tb;
     gates_lines(held);
     gates_writeback();
 
-    // Prefetch slots and status snapshot
+    // Prefetch depth and slots, status snapshot
+    gates_depth();
     gates_prefetch();
     gates_snapshot();
 
