@@ -34,11 +34,11 @@ module cfp_config_sync
   logic load_ack;
   logic snapshot_ack;
 
-  cfp_sync #(.WIDTH(2)) u_core_sync (
+  cfp_sync #(.WIDTH(1)) u_core_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({status_request, commit_request}),
-    .q     ({snapshot_request, load_request})
+    .d     (commit_request),
+    .q     (load_request)
   );
 
   cfp_sync #(.WIDTH(3)) u_register_sync (
@@ -51,9 +51,9 @@ module cfp_config_sync
   // ---------------------------------------------------------------------
   // Settling time after the core reset
   // ---------------------------------------------------------------------
-  // Nothing is loaded or captured for seven cycles after rst_n rises. The
-  // register side may still act on an acknowledge that the reset cut short,
-  // and it must have finished doing so first.
+  // Nothing is loaded for seven cycles after rst_n rises. The register side
+  // may still act on an acknowledge that the reset cut short, and it must
+  // have finished doing so first.
   logic [2:0] settle_count;
   logic       settled;
 
@@ -137,26 +137,38 @@ module cfp_config_sync
   // ---------------------------------------------------------------------
   // Status snapshot
   // ---------------------------------------------------------------------
-  // The snapshot register has no reset, so a capture on the register side
-  // that overlaps a core reset still sees stable data.
+  // The core side of the status handshake has no reset. It keeps answering
+  // through a core reset, so snapshots show the reset, and an acknowledge is
+  // never withdrawn while the register side may be taking the data. The
+  // register side holds its request low during hresetn and the settle time,
+  // which flushes these flops after power-up.
+  logic snapshot_meta;
   logic capture;
   logic fresh;
   logic snapshot_clock;
 
-  assign capture = settled && snapshot_request && !snapshot_ack;
+  always_ff @(posedge clk) begin
+    snapshot_meta    <= status_request;
+    snapshot_request <= snapshot_meta;
+  end
 
+  assign capture = snapshot_request && !snapshot_ack;
+
+  always_ff @(posedge clk) begin
+    snapshot_ack <= snapshot_request && (snapshot_ack || capture);
+  end
+
+  // Snapshots taken in a core reset and the first one after it are marked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_ack <= 1'b0;
-      fresh        <= 1'b1;
+      fresh <= 1'b1;
     end else begin
-      snapshot_ack <= snapshot_request && (snapshot_ack || capture);
-      fresh        <= fresh && !capture;
+      fresh <= fresh && !capture;
     end
   end
 
-  // The snapshot has no reset and must hold through a core reset, so its
-  // gate opens for scan only, not during reset.
+  // The snapshot has no reset, so its gate opens for scan only, not during
+  // a core reset.
   cfp_clock_gate u_snapshot_gate (
     .clk         (clk),
     .enable      (capture),

@@ -2172,6 +2172,96 @@ module cfp_tb;
     ahb_flush();
     wait_group(g, "reset");
     check_counts(2, "reset");
+
+    reset_status();
+  endtask
+
+  // Snapshot age bound with no late synchronizer resolution
+  localparam int SNAPSHOT_HCLK = 8;
+  localparam int SNAPSHOT_CLK  = 6;
+  localparam int STATUS_RESET  = 40;
+  localparam int STATUS_READS  = 24;
+  localparam int STATUS_FRAMES = 17;
+  localparam int STATUS_ERRORS = 19;
+
+  // rst_n alone in mid-cycle with the block locked, STATUS read back to back.
+  // Every read that ends its address phase later than the snapshot age after
+  // the assertion, and before the release, shows the reset in every field.
+  task automatic reset_status();
+    string       what;
+    logic [31:0] value;
+    logic [11:0] addr;
+    int          first;
+    int          checked [3];
+    bit          shown;
+    real         since;
+    real         released;
+    real         age;
+    real         edge_time;
+
+    what = "status in core reset";
+    rd(STATUS, value);
+    if ((value & (CORE_READY | LOCKED)) != (CORE_READY | LOCKED)) begin
+      fail($sformatf("%s: STATUS reads %08h before the reset, expected CORE_READY and LOCKED",
+                     what, value));
+    end
+    rd(FRAME_COUNT, value);
+    if (value[15:0] == 16'd0) begin
+      fail($sformatf("%s: FRAME_COUNT reads 0 before the reset", what));
+    end
+    void'(wr(ERROR, ALL));
+    ahb_flush();
+
+    // Reads queued from the assertion on
+    @(posedge clk);
+    #(period_ns / 2.0);
+    first = ahb_issued;
+    for (int n = 0; n < STATUS_READS; n++) begin
+      addr = (n == STATUS_FRAMES) ? FRAME_COUNT : (n == STATUS_ERRORS) ? ERROR_COUNT : STATUS;
+      void'(ahb_push(OP_OWN, addr, 1'b0, 3'd2, '0, 1'b0, '0, '0, 1'b0, 1'b0, 0));
+    end
+    since    = $realtime;
+    released = since + real'(STATUS_RESET) * period_ns;
+    age      = real'(SNAPSHOT_HCLK) * HPERIOD + real'(SNAPSHOT_CLK) * period_ns;
+    fork
+      core_reset(STATUS_RESET, -1);
+    join_none
+    ahb_flush();
+
+    // The data phase ends one hclk cycle after the address phase
+    checked = '{0, 0, 0};
+    shown = 1'b0;
+    for (int n = 0; n < STATUS_READS; n++) begin
+      addr = (n == STATUS_FRAMES) ? FRAME_COUNT : (n == STATUS_ERRORS) ? ERROR_COUNT : STATUS;
+      value = ahb_data[first + n];
+      edge_time = ahb_time[first + n] - HPERIOD;
+      if (addr == STATUS && !shown && !value[2]) begin
+        shown = 1'b1;
+        info($sformatf("%s: CORE_READY reads 0 %0.1f hclk cycles after rst_n fell", what,
+                       (edge_time - since) / HPERIOD));
+      end
+      if (edge_time > since + age && edge_time < released) begin
+        if (addr == STATUS && (value & (CORE_READY | LOCKED)) != 32'd0) begin
+          fail($sformatf("%s: STATUS reads %08h %0.1f hclk cycles after rst_n fell", what,
+                         value, (edge_time - since) / HPERIOD));
+        end else if (addr != STATUS && value[15:0] != 16'd0) begin
+          fail($sformatf("%s: %03h reads %08h %0.1f hclk cycles after rst_n fell", what, addr,
+                         value, (edge_time - since) / HPERIOD));
+        end
+        checked[(addr == STATUS) ? 0 : (addr == FRAME_COUNT) ? 1 : 2]++;
+      end
+    end
+    if (checked[0] == 0 || checked[1] == 0 || checked[2] == 0) begin
+      fail($sformatf("%s: %0d, %0d and %0d reads of STATUS, FRAME_COUNT and ERROR_COUNT judged",
+                     what, checked[0], checked[1], checked[2]));
+    end
+
+    // The reset sets no error bit
+    wait (rst_n);
+    wait_ready(what);
+    void'(rdc(FRAME_COUNT, 32'h0));
+    void'(rdc(ERROR, 32'h0));
+    ahb_flush();
   endtask
 
   // Minimum-length resets in every cycle of a commit handshake
