@@ -453,14 +453,22 @@ four-phase handshake has returned to idle, which clears COMMIT_PENDING.
   first pixel reaches it, so every pixel of a frame uses one register set.
 
 Status returns by a second four-phase handshake that the register file
-repeats continuously. Each snapshot carries FRAME_COUNT, the two error counts,
-CORE_READY and LOCKED. FRAME_COUNT and the error counts wrap modulo 2^16 and
-2^8 and restart from 0 at a core reset. ERROR.FRAMING and ERROR.PRIOR are set
-when a snapshot shows a count other than the snapshot before. The first
-snapshot after a core reset, which the core marks, is compared with zero
-instead. A write of 1 clears a bit, and a count
-that rises on the same edge sets it again. The first snapshot after an AHB
-reset sets no error bit.
+repeats continuously, also while the core is in reset. Each snapshot carries
+FRAME_COUNT, the two error counts, CORE_READY and LOCKED. The age of the
+snapshot that a read returns, from its capture to the ``hclk`` edge that
+ends the read's address phase, is at most 11 ``hclk`` cycles plus 8 ``clk``
+cycles. This allows one extra cycle for a late-resolving first stage at
+each of the five synchronizer passes between two snapshots. In simulation,
+where no stage resolves late, the bound is 8 ``hclk`` cycles plus 6 ``clk``
+cycles. After an AHB reset these fields read their reset values until the
+first snapshot arrives.
+
+FRAME_COUNT and the error counts wrap modulo 2^16 and 2^8 and restart from 0
+at a core reset. ERROR.FRAMING and ERROR.PRIOR are set when a snapshot shows
+a count other than the snapshot before. Snapshots taken during a core reset
+and the first one after it, which the core marks, are compared with zero
+instead. A write of 1 clears a bit, and a count that rises on the same edge
+sets it again. The first snapshot after an AHB reset sets no error bit.
 
 6.4  Axial tap defaults
 -----------------------
@@ -512,11 +520,15 @@ Both clocks run during a reset.
   acknowledge of a request cut off by the reset has time to arrive. The
   committed set is then loaded with the defaults on the first ``hclk`` edge
   at which the handshake's request and acknowledge are both low, so a load
-  that the core is making at the reset never sees a change. The core's
-  snapshot register is likewise not cleared by ``rst_n``. The settle time
+  that the core is making at the reset never sees a change. The settle time
   holds for clock ratios up to 1:4 either way.
+* The status handshake and the core's snapshot register are not cleared by
+  ``rst_n``, so the core answers every request during a core reset and the
+  data of a snapshot stays stable while the register file takes it.
 * STATUS.CORE_READY is read from the last snapshot, so it can still show 1
-  for about 10 ``hclk`` cycles after ``rst_n`` falls.
+  for up to the snapshot age of section 6.3 after ``rst_n`` falls. A later
+  read before ``rst_n`` rises shows CORE_READY and LOCKED at 0, and
+  FRAME_COUNT and ERROR_COUNT at 0.
 * An AHB-Lite transfer whose address phase falls on the first ``hclk`` edge
   after ``hresetn`` rises is captured, and ``hreadyout`` stays low until the
   synchronized reset has ended. The transfer then completes normally.
