@@ -2173,6 +2173,96 @@ module cfp_tb;
     ahb_flush();
     wait_group(g, "reset");
     check_counts(2, "reset");
+
+    reset_status();
+  endtask
+
+  // Snapshot age bound with no late synchronizer resolution
+  localparam int SNAPSHOT_HCLK = 8;
+  localparam int SNAPSHOT_CLK  = 6;
+  localparam int STATUS_RESET  = 40;
+  localparam int STATUS_READS  = 24;
+  localparam int STATUS_FRAMES = 17;
+  localparam int STATUS_ERRORS = 19;
+
+  // rst_n alone in mid-cycle with the block locked, STATUS read back to back.
+  // Every read that ends its address phase later than the snapshot age after
+  // the assertion, and before the release, shows the reset in every field.
+  task automatic reset_status();
+    string       what;
+    logic [31:0] value;
+    logic [11:0] addr;
+    int          first;
+    int          checked [3];
+    bit          shown;
+    real         since;
+    real         released;
+    real         age;
+    real         edge_time;
+
+    what = "status in core reset";
+    rd(STATUS, value);
+    if ((value & (CORE_READY | LOCKED)) != (CORE_READY | LOCKED)) begin
+      fail($sformatf("%s: STATUS reads %08h before the reset, expected CORE_READY and LOCKED",
+                     what, value));
+    end
+    rd(FRAME_COUNT, value);
+    if (value[15:0] == 16'd0) begin
+      fail($sformatf("%s: FRAME_COUNT reads 0 before the reset", what));
+    end
+    void'(wr(ERROR, ALL));
+    ahb_flush();
+
+    // Reads queued from the assertion on
+    @(posedge clk);
+    #(period_ns / 2.0);
+    first = ahb_issued;
+    for (int n = 0; n < STATUS_READS; n++) begin
+      addr = (n == STATUS_FRAMES) ? FRAME_COUNT : (n == STATUS_ERRORS) ? ERROR_COUNT : STATUS;
+      void'(ahb_push(OP_OWN, addr, 1'b0, 3'd2, '0, 1'b0, '0, '0, 1'b0, 1'b0, 0));
+    end
+    since    = $realtime;
+    released = since + real'(STATUS_RESET) * period_ns;
+    age      = real'(SNAPSHOT_HCLK) * HPERIOD + real'(SNAPSHOT_CLK) * period_ns;
+    fork
+      core_reset(STATUS_RESET, -1);
+    join_none
+    ahb_flush();
+
+    // The data phase ends one hclk cycle after the address phase
+    checked = '{0, 0, 0};
+    shown = 1'b0;
+    for (int n = 0; n < STATUS_READS; n++) begin
+      addr = (n == STATUS_FRAMES) ? FRAME_COUNT : (n == STATUS_ERRORS) ? ERROR_COUNT : STATUS;
+      value = ahb_data[first + n];
+      edge_time = ahb_time[first + n] - HPERIOD;
+      if (addr == STATUS && !shown && !value[2]) begin
+        shown = 1'b1;
+        info($sformatf("%s: CORE_READY reads 0 %0.1f hclk cycles after rst_n fell", what,
+                       (edge_time - since) / HPERIOD));
+      end
+      if (edge_time > since + age && edge_time < released) begin
+        if (addr == STATUS && (value & (CORE_READY | LOCKED)) != 32'd0) begin
+          fail($sformatf("%s: STATUS reads %08h %0.1f hclk cycles after rst_n fell", what,
+                         value, (edge_time - since) / HPERIOD));
+        end else if (addr != STATUS && value[15:0] != 16'd0) begin
+          fail($sformatf("%s: %03h reads %08h %0.1f hclk cycles after rst_n fell", what, addr,
+                         value, (edge_time - since) / HPERIOD));
+        end
+        checked[(addr == STATUS) ? 0 : (addr == FRAME_COUNT) ? 1 : 2]++;
+      end
+    end
+    if (checked[0] == 0 || checked[1] == 0 || checked[2] == 0) begin
+      fail($sformatf("%s: %0d, %0d and %0d reads of STATUS, FRAME_COUNT and ERROR_COUNT judged",
+                     what, checked[0], checked[1], checked[2]));
+    end
+
+    // The reset sets no error bit
+    wait (rst_n);
+    wait_ready(what);
+    void'(rdc(FRAME_COUNT, 32'h0));
+    void'(rdc(ERROR, 32'h0));
+    ahb_flush();
   endtask
 
   // Minimum-length resets in every cycle of a commit handshake
@@ -2909,6 +2999,50 @@ module cfp_tb;
     info($sformatf("%s: %0d words, %0d of them lost in the slots", what, GATES_WORDS, lost));
   endtask
 
+  // Frame words returned while no frame runs are all kept, in the prefetch
+  // buffer and the input skid buffer ahead of it. s_frd_tready then stays
+  // low while a word is presented.
+  localparam int PREFETCH_WORDS = 512;
+  localparam int SKID_WORDS     = 2;
+
+  task automatic gates_depth();
+    string what;
+    int    offered;
+    int    taken;
+
+    what = "prefetch depth";
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    gates_core_reset();
+    offered = PREFETCH_WORDS + SKID_WORDS + GATES_WORDS;
+    for (int i = 0; i < offered; i++) begin
+      fm_word.push_back({32'(i), 32'(GATES_RAMP)});
+      fm_time.push_back(0);
+    end
+    taken = 0;
+    for (int still = 0; still < GATES_SETTLE; still++) begin
+      @(posedge clk);
+      if (offered - fm_word.size() != taken) begin
+        taken = offered - fm_word.size();
+        still = 0;
+      end
+    end
+    if (!s_frd_tvalid || s_frd_tready) begin
+      fail($sformatf("%s: s_frd_tvalid %0b, s_frd_tready %0b after %0d words", what,
+                     s_frd_tvalid, s_frd_tready, taken));
+    end
+    if (taken != PREFETCH_WORDS + SKID_WORDS) begin
+      fail($sformatf("%s: %0d words taken, expected %0d", what, taken,
+                     PREFETCH_WORDS + SKID_WORDS));
+    end
+    info($sformatf("%s: %0d words taken before s_frd_tready stayed low", what, taken));
+    gates_core_reset();
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+  endtask
+
   // Frame 1 takes frame 0's words as priors, from the prefetch buffer. Its
   // beats stop after GATES_GAP_AT, so the three output slots of the buffer
   // stand still with the priors of the pixels behind the gap. In test_mode
@@ -3148,7 +3282,8 @@ module cfp_tb;
     gates_lines(held);
     gates_writeback();
 
-    // Prefetch slots and status snapshot
+    // Prefetch depth and slots, status snapshot
+    gates_depth();
     gates_prefetch();
     gates_snapshot();
 
