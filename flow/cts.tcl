@@ -435,13 +435,15 @@ proc cfp_feed_grid {} {
   set ::cfp_feed_origin [list $x0 $y0 $nx $ny]
 }
 
-# The free grid cell nearest to a point (um)
+# The free grid cell nearest to a point (um). A tree buffer moved to the
+# centre of its loads can lie over a macro's middle, over 200 um from the
+# nearest free cell, so the search may span the whole grid.
 proc cfp_feed_cell {x y} {
   lassign $::cfp_feed_origin x0 y0 nx ny
   set step $::env(CFP_SRAM_FEED_GRID)
   set ci [expr { int(($x - $x0) / $step) }]
   set cj [expr { int(($y - $y0) / $step) }]
-  for { set r 0 } { $r < 20 } { incr r } {
+  for { set r 0 } { $r < max($nx, $ny) } { incr r } {
     for { set i [expr { $ci - $r }] } { $i <= $ci + $r } { incr i } {
       for { set j [expr { $cj - $r }] } { $j <= $cj + $r } { incr j } {
         if { [dict exists $::cfp_feed_free "$i,$j"] } {
