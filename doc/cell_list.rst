@@ -16,7 +16,9 @@ is derived at build time from the installed PDK by
 files of sky130_fd_sc_hd and the cell classes from its LEF, and removes the
 cells of section 2.
 
-The script writes three files into the folder that it is given.
+The script writes three files into the folder that is its one argument. It
+prints its usage for ``-h`` or ``--help`` and refuses any other argument that
+begins with ``-``.
 
 .. table:: Derived files
 

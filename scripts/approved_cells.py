@@ -18,6 +18,12 @@ PRESET = re.compile(rb'^\s*preset\s*:', re.M)
 LEF_MACRO = re.compile(r'^MACRO\s+(\S+)(.*?)^END\s+\1\b', re.M | re.S)
 LEF_CLASS = re.compile(r'^\s*CLASS\s+([^;]+);', re.M)
 
+USAGE = """usage: approved_cells.py OUTDIR
+
+Writes approved_cells.txt, removed_cells.txt and dont_use.txt for the
+sky130_fd_sc_hd library of $PDK_ROOT into OUTDIR. A folder whose name
+begins with '-' is given as ./NAME."""
+
 COMPLEX_GATE = re.compile(r'^(a2111|o2111|a311|o311|a32|o32)(o|oi|a|ai)$')
 DRIVE = re.compile(r'^(.*)_(\d+)$')
 
@@ -91,9 +97,16 @@ def removal_reason(name, lef_class, set_and_reset):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: approved_cells.py OUTDIR")
-    out_dir = Path(sys.argv[1])
+    arguments = sys.argv[1:]
+    if "-h" in arguments or "--help" in arguments:
+        print(USAGE)
+        sys.exit(0)
+    options = [argument for argument in arguments if argument.startswith("-")]
+    if options:
+        fail(f"unknown option {options[0]}\n{USAGE}")
+    if len(arguments) != 1:
+        fail(f"expected one output folder\n{USAGE}")
+    out_dir = Path(arguments[0])
     pdk_root = os.environ.get("PDK_ROOT")
     if not pdk_root:
         fail("PDK_ROOT is not set")

@@ -29,6 +29,28 @@ removed="$scratch/lib/removed_cells.txt"
 [ $status -eq 0 ] && [ -s "$approved" ] && [ -s "$removed" ] && [ -s "$scratch/lib/dont_use.txt" ]
 result $? "approved_cells.py writes its three lists"
 
+# Options of the hand-off script, run where a stray output folder shows
+hand_off=$PWD/scripts/approved_cells.py
+mkdir -p "$scratch/options"
+(cd "$scratch/options" && python3 "$hand_off" --help) \
+  > "$scratch/help.log" 2> "$scratch/help.err"
+status=$?
+[ $status -eq 0 ] && grep -q "^usage: approved_cells.py OUTDIR" "$scratch/help.log" &&
+  [ -z "$(ls -A "$scratch/options")" ]
+result $? "approved_cells.py answers --help with its usage and writes nothing"
+
+(cd "$scratch/options" && python3 "$hand_off" -h) > "$scratch/help_short.log" 2>&1
+status=$?
+[ $status -eq 0 ] && grep -q "^usage: approved_cells.py OUTDIR" "$scratch/help_short.log" &&
+  [ -z "$(ls -A "$scratch/options")" ]
+result $? "approved_cells.py answers -h with its usage and writes nothing"
+
+(cd "$scratch/options" && python3 "$hand_off" --out) \
+  > "$scratch/option.log" 2> "$scratch/option.err"
+status=$?
+[ $status -ne 0 ] && grep -q "unknown option --out" "$scratch/option.err" && [ -z "$(ls -A "$scratch/options")" ]
+result $? "approved_cells.py refuses the option --out and writes nothing"
+
 for cell in mux4_1 buf_12 buf_16 inv_16 clkinv_16 a2111oi_0 o2111a_1 a311o_1 o311ai_0 a32oi_1 o32a_4 \
             dfbbn_1 sdfbbp_1 lpflow_bleeder_1 clkinvlp_4 probe_p_8 probec_p_8; do
   grep -q "^sky130_fd_sc_hd__${cell} " "$removed" && ! grep -qx "sky130_fd_sc_hd__${cell}" "$approved"
