@@ -202,9 +202,12 @@ buffer meets at the slow corner. Every SRAM input is therefore held to
 0.06 ns at the slow corner, where the driving cells are 1.6 to 1.9 times
 slower than at typical, so that the inputs stay within the view's range at
 its own corner. Only a buf_8 or a clkbuf_16 placed at the macro meets this
-limit. Note that the view measures slew from 10 to 90% and the cells from
-20 to 80%, and the timer compares the two unconverted, so the margin is
-smaller than it appears.
+limit. The project's own check in ``make signoff`` measures every SRAM input
+pin of the final layout on extracted parasitics at the slow corner, in both
+modes, and fails above 0.06 ns. The sign-off itself judges these pins against
+the SDC's 1.0 ns. Note that the view measures slew from 10 to 90% and the
+cells from 20 to 80%, and the timer compares the two unconverted, so the
+margin is smaller than it appears.
 
 5  Size
 =======

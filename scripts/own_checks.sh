@@ -49,6 +49,10 @@ check utilization env FLOW_WORK="$flow_work" ODB="$results/6_final.odb" CFP_UTIL
 check clocks env FLOW_WORK="$flow_work" ODB="$results/6_final.odb" \
   openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
+# Slew at every SRAM input pin at ss in both modes
+check sram_slew env FLOW_WORK="$flow_work" ODB="$results/6_final.odb" \
+  openroad -no_init -no_splash -exit scripts/sram_slew.tcl
+
 # South pins of the routed abstract against the pin file
 check pins bash -c "ODB=$results/6_final.odb LEF=$scratch/cfp_top.lef \
   openroad -no_init -no_splash -exit scripts/write_abstract.tcl && \

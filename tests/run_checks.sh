@@ -372,6 +372,40 @@ ODB="$scratch/missing.odb" openroad -no_init -no_splash -exit scripts/clock_repo
 [ $? -eq 1 ]
 result $? "clock_report.tcl rejects a missing database"
 
+# SRAM input slew. It needs a routed database, so only its refusals are
+# tested here.
+sram_slew() {
+  local log=$1
+  shift
+  env "$@" openroad -no_init -no_splash -exit scripts/sram_slew.tcl > "$scratch/sram_$log.log" 2>&1
+}
+
+sram_slew missing ODB="$scratch/missing.odb"
+[ $? -eq 1 ] && grep -q "^sram_slew: no database" "$scratch/sram_missing.log"
+result $? "sram_slew.tcl rejects a missing database"
+
+if [ -s "$placed" ]; then
+  sram_slew no_spef ODB="$placed" SPEF="$scratch/missing.spef"
+  [ $? -eq 1 ] && grep -q "^sram_slew: no parasitics" "$scratch/sram_no_spef.log"
+  result $? "sram_slew.tcl rejects a missing SPEF"
+
+  sram_slew placed ODB="$placed"
+  [ $? -eq 1 ] && grep -q "^sram_slew: 472 of 472 SRAM input pins lie on nets without routed wires" \
+    "$scratch/sram_placed.log"
+  result $? "sram_slew.tcl rejects the placed database, whose nets have no wires"
+
+  printf '%s\n' "read_db $placed" \
+    'foreach inst [[ord::get_db_block] getInsts] {' \
+    '  if { [string match u_writeback.u_ram_low.u_macro [$inst getName]] } { $inst rename u_writeback.u_ram_low.u_sram ; break }' \
+    '}' "write_db $scratch/renamed.odb" > "$scratch/rename_macro.tcl"
+  openroad -no_init -no_splash -exit "$scratch/rename_macro.tcl" > "$scratch/rename_macro.log" 2>&1
+  sram_slew renamed ODB="$scratch/renamed.odb"
+  [ $? -eq 1 ] && grep -q "^sram_slew: found 7 of 8 SRAM macros" "$scratch/sram_renamed.log"
+  result $? "sram_slew.tcl rejects a database with one SRAM macro that it cannot find"
+else
+  result 1 "SRAM slew check not run: $placed is missing"
+fi
+
 # Hand-off abstract against the pin file and the database
 python3 tests/views/gen_views.py "$scratch/views" > "$scratch/gen_views.log" 2>&1
 result $? "gen_views.py writes the small views"
