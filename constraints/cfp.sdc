@@ -77,18 +77,18 @@ set_max_fanout     20  [current_design]
 # SRAM inputs are held to 0.06 ns, which the run-time copy of the SRAM view
 # sets on every input pin, because an SDC limit cannot name a macro pin.
 # The view is characterized at tt, 1.8 V, 25 C for input transitions of
-# 0.00125 to 0.04 ns only, and it has no slow or fast table. Today the pins
-# are fed by buf_2, buf_4, inv_4 and nand2_4, by sdfxtp_4 and sdfrtp_4
-# flops, by clkbuf_8 and clkbuf_16 on clk0 and clk1, and by conb_1 ties on
-# web0 and wmask0. Into the bare 6.9 fF pin at ss, 1.60 V, 100 C, buf_8
-# gives 0.045 ns, clkbuf_16 0.051 ns, buf_4 0.060 ns and the flops 0.074 to
-# 0.126 ns. No approved buffer therefore meets a limit inside the index at
-# the slow corner, where repair refuses a limit below the best buffer's
-# slew (RSZ-0090). These drivers are 1.6 to 1.9 times faster at tt, so
+# 0.00125 to 0.04 ns only, and it has no slow or fast table. The driving
+# cells are 1.6 to 1.9 times faster at tt than at ss, 1.60 V, 100 C, so
 # 0.06 ns at ss keeps each pin within 0.04 ns at the view's own corner.
-# buf_8 and clkbuf_16 meet it with up to about 13 fF of pin and wire, so
-# they must sit at the macro. buf_2, buf_4 and the flops cannot drive a pin
-# directly.
+# The view measures transitions from 10 to 90% and the cells from 20 to
+# 80%, and the timer reads a pin's transition in the view's measure, 4/3
+# of the driving cell's. Into the bare 6.9 fF pin it then reads 0.060 ns
+# behind a buf_8, 0.068 ns behind a clkbuf_16 and 0.047 ns behind a
+# clkinv_8 whose own input transition is 0.1 ns. No approved buffer
+# therefore meets a limit inside the index at the slow corner, where
+# repair refuses a limit below the best buffer's slew (RSZ-0090). A
+# clkinv_8 meets 0.06 ns with up to about 11 fF of pin and wire, so it
+# must sit at the macro, with a strong stage beside it driving it.
 
 # ---------------------------------------------------------------------------
 # Port groups

@@ -201,13 +201,16 @@ characterized for input transitions of at most 0.04 ns, which no approved
 buffer meets at the slow corner. Every SRAM input is therefore held to
 0.06 ns at the slow corner, where the driving cells are 1.6 to 1.9 times
 slower than at typical, so that the inputs stay within the view's range at
-its own corner. Only a buf_8 or a clkbuf_16 placed at the macro meets this
-limit. The project's own check in ``make signoff`` measures every SRAM input
-pin of the final layout on extracted parasitics at the slow corner, in both
-modes, and fails above 0.06 ns. The sign-off itself judges these pins against
-the SDC's 1.0 ns. Note that the view measures slew from 10 to 90% and the
-cells from 20 to 80%, and the timer compares the two unconverted, so the
-margin is smaller than it appears.
+its own corner. The view measures slew from 10 to 90% and the cells from 20
+to 80%, and the timer reads an SRAM pin's slew in the view's measure, 4/3 of
+the driving cell's figure. No approved buffer meets the limit so read, even
+beside the macro. A clkinv_8 on the macro's edge does, when a strong stage
+beside it drives it (a bufinv_8, or a clkinv_8 on a clock pin). After
+routing, the layout flow puts such an inverter pair in front of every SRAM
+input over the limit. The project's own check in ``make signoff`` measures
+every SRAM input pin of the final layout on extracted parasitics at the slow
+corner, in both modes, and fails above 0.06 ns. The sign-off itself judges
+these pins against the SDC's 1.0 ns.
 
 5  Size
 =======

@@ -231,9 +231,19 @@ export CFP_ECO_CLOCK_NETS ?= network
 export CFP_ECO_CLOCK_SLEW       ?=
 export CFP_ECO_CLOCK_SPLIT_SLEW ?= 0.24
 export CFP_ECO_CLOCK_BUFFER     ?= sky130_fd_sc_hd__clkbuf_16
-# The design's slew limit of the SDC (set_max_transition), to which the
-# sign-off holds the SRAM inputs, for the ECO's test of what is left
-export CFP_ECO_SRAM_SLEW ?= 1.0
+# SRAM inputs (flow/eco.tcl): a pin over CFP_ECO_SRAM_SLEW (ns, the own
+# SRAM slew check's limit at ss) is left at no margin, and one over it less
+# CFP_ECO_SRAM_MARGIN (percent) gets a pair of inverters beside it, a
+# CFP_ECO_SRAM_FIRST (CFP_ECO_SRAM_CLOCK_FIRST on a clock pin) driving a
+# CFP_ECO_SRAM_INVERTER that drives the pin alone. A pin whose pair lies
+# within CFP_ECO_SRAM_REACH um keeps it. CFP_ECO_SRAM_INVERTER empty: the
+# pins are judged but not repaired.
+export CFP_ECO_SRAM_SLEW         ?= 0.06
+export CFP_ECO_SRAM_MARGIN       ?= 5
+export CFP_ECO_SRAM_INVERTER     ?= sky130_fd_sc_hd__clkinv_8
+export CFP_ECO_SRAM_FIRST        ?= sky130_fd_sc_hd__bufinv_8
+export CFP_ECO_SRAM_CLOCK_FIRST  ?= sky130_fd_sc_hd__clkinv_8
+export CFP_ECO_SRAM_REACH        ?= 60
 # Rounds of antenna repair and routing after the ECO's detailed routing
 export CFP_ECO_ANTENNA_ROUNDS ?= 3
 

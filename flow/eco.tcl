@@ -341,17 +341,26 @@ proc cfp_sram_outputs_over { margin } {
   return $over
 }
 
-# The slew and capacitance pins over their limits at no margin, at either
-# corner. Pins on the nets into the SRAM inputs, which the flow holds to
-# the run-time view's 0.06 ns, count only over the SDC's design limit
-# (CFP_ECO_SRAM_SLEW, the SDC's set_max_transition), which the sign-off
-# holds them to; their capacitance counts as it stands.
-proc cfp_eco_left { sram_nets } {
-  set skip [dict create]
-  foreach net $sram_nets {
-    foreach pin [get_pins -of_objects $net] {
-      dict set skip [get_full_name $pin] 1
+# SRAM input pins over a slew (ns), worst first. Each is measured on its
+# own, since the limit is that of the own SRAM slew check (0.06 ns at ss),
+# not a timer check of the sign-off.
+proc cfp_sram_inputs_over { bar } {
+  set over {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $bar } {
+      lappend over [list [get_full_name $pin] $slew $pin]
     }
+  }
+  return [lsort -real -decreasing -index 1 $over]
+}
+
+# The slew and capacitance pins over their limits at no margin, at either
+# corner, with the SRAM inputs over CFP_ECO_SRAM_SLEW
+proc cfp_eco_left {} {
+  set sram_inputs [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *] -filter "direction==input"] {
+    dict set sram_inputs [get_full_name $pin] 1
   }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -digits 4
@@ -367,10 +376,17 @@ proc cfp_eco_left { sram_nets } {
     if { ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line match name limit actual slack] } {
       continue
     }
-    if { [dict exists $skip $name] && $check eq "slew" && $actual <= $::env(CFP_ECO_SRAM_SLEW) } {
+    if { $check eq "slew" && [dict exists $sram_inputs $name] } {
       continue
     }
     incr left
+  }
+  set sram_over [cfp_sram_inputs_over $::env(CFP_ECO_SRAM_SLEW)]
+  if { [llength $sram_over] > 0 } {
+    lassign [lindex $sram_over 0] name slew
+    utl::info FLW 982 [format "eco.tcl: %d SRAM input pins over %.3f ns, worst %.4f ns at %s" \
+      [llength $sram_over] $::env(CFP_ECO_SRAM_SLEW) $slew $name]
+    incr left [llength $sram_over]
   }
   foreach item [cfp_sram_outputs_over 0.0] {
     lassign $item name net worst pin
@@ -392,18 +408,17 @@ proc cfp_eco_violations { } {
     [worst_slack -max] [worst_slack -min]]
 }
 utl::info FLW 962 "eco.tcl: before repair [cfp_eco_violations]"
-# The nets into the SRAM inputs are left as they are. The flow's earlier
-# stages hold the SRAM inputs to the run-time view's 0.06 ns, which no
-# approved driver meets at the slow corner over a routed wire (see the
-# SDC), and the sign-off holds them to the design's 1.0 ns. On
-# fallback-9's routed block the repair found 434 slew faults at its margin
-# with these nets and 18 without them; with them it inserted 346 buffers
-# in 448 nets, 751 nets lost their wires and detailed routing ended at 222
-# faults, many of them at SRAM pins; without them 22 buffers in 32 nets,
-# 103 nets routed again and no fault left (runs fallback, section 13).
-# Those figures left out the SRAM outputs' nets too; fallback-14 then
-# kept one SRAM output over its capacitance limit (dout1[20], 29.45 fF
-# against 27.56 fF), so the outputs' nets are repaired.
+# The nets into the SRAM inputs are left out of the design repair, which
+# would buffer them along their routes with cells that cannot meet the
+# SRAM's 0.06 ns: on fallback-9's routed block it found 434 slew faults at
+# its margin with these nets and 18 without them; with them it inserted
+# 346 buffers in 448 nets, 751 nets lost their wires and detailed routing
+# ended at 222 faults, many of them at SRAM pins; without them 22 buffers
+# in 32 nets, 103 nets routed again and no fault left (runs fallback,
+# section 13). The SRAM inputs get inverter pairs of their own beside the
+# macro after the timing repair (below). The SRAM outputs' nets are repaired:
+# fallback-14 kept one SRAM output over its capacitance limit (dout1[20],
+# 29.45 fF against 27.56 fF) when they were left out too.
 set sram_nets {}
 set seen [dict create]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *] -filter "direction==input"] {
@@ -424,7 +439,7 @@ set clock_work {}
 if { $::env(CFP_ECO_CLOCK_SLEW) ne "" } {
   set clock_work [cfp_eco_clock_work $::env(CFP_ECO_CLOCK_SLEW) $::env(CFP_ECO_CLOCK_SPLIT_SLEW)]
 }
-set left [cfp_eco_left $sram_nets]
+set left [cfp_eco_left]
 utl::info FLW 971 [format "eco.tcl: round %d finds %d slew and capacitance pins over at no margin, %d clock nets to size or split, setup %.3f ns, hold %.3f ns" \
   $round $left [llength $clock_work] [worst_slack -max] [worst_slack -min]]
 if { $left == 0 && [llength $clock_work] == 0 && [worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 } {
@@ -553,7 +568,64 @@ dict for {net_name item} [cfp_eco_violating_drivers $sram_nets] {
   lappend net_splits [list $net_name $net $port $loads $name $xs $ys $xt $yt half]
 }
 utl::info FLW 966 "eco.tcl: [llength $net_splits] nets over a limit after the repair"
+
+# A net into an SRAM input that an earlier round's inverter pair drives
+# (below) stays out of the timing repair with the pair, which would
+# otherwise put hold buffers on it or size its cells. The other nets take
+# part, and every SRAM input is judged again after it.
+proc cfp_sram_driver { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0 } {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc cfp_sram_reach { iterm driver } {
+  lassign [cfp_iterm_point $iterm] x y
+  lassign [cfp_iterm_point $driver] xd yd
+  return [expr { abs($x - $xd) + abs($y - $yd) }]
+}
+
+# The pair's inverters in front of an SRAM input (db instances, first one
+# first), or nothing where the pin has none within CFP_ECO_SRAM_REACH um
+proc cfp_sram_pair_of { iterm } {
+  set last [cfp_sram_driver $iterm]
+  if { $last eq "" || [[[$last getInst] getMaster] getName] ne $::env(CFP_ECO_SRAM_INVERTER)
+       || [cfp_sram_reach $iterm $last] > $::env(CFP_ECO_SRAM_REACH) } {
+    return ""
+  }
+  set first [cfp_sram_driver [[$last getInst] findITerm A]]
+  if { $first eq "" } {
+    return ""
+  }
+  return [list [$first getInst] [$last getInst]]
+}
+
+set held_nets {}
+set held_cells {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*" *] -filter "direction==input"] {
+  set pair [cfp_sram_pair_of [sta::sta_to_db_pin $pin]]
+  if { $pair eq "" } {
+    continue
+  }
+  foreach inst $pair {
+    set cell [get_cells [$inst getName]]
+    lappend held_cells $cell
+    lappend held_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  }
+}
 unset_dont_touch $sram_nets
+if { [llength $held_nets] > 0 } {
+  set_dont_touch $held_nets
+  set_dont_touch $held_cells
+}
+utl::info FLW 983 "eco.tcl: [expr { [llength $held_cells] / 2 }] SRAM inputs with an inverter pair kept out of the timing repair"
 # Timing is repaired only where the extracted block misses it, with the
 # sign-off's own bar (no margin), so that a met block keeps its wires.
 set ::env(SETUP_SLACK_MARGIN) 0.0
@@ -568,6 +640,10 @@ if { [worst_slack -max] < 0.0 } {
 }
 if { [worst_slack -min] < $::env(CFP_ECO_HOLD_MARGIN) } {
   repair_timing_helper -hold
+}
+if { [llength $held_nets] > 0 } {
+  unset_dont_touch $held_nets
+  unset_dont_touch $held_cells
 }
 
 # The clock drivers are sized and the nets split last, after the timing
@@ -607,6 +683,92 @@ foreach item $net_splits {
   incr split_count
 }
 utl::info FLW 975 "eco.tcl: $split_count nets got a $::env(CFP_ECO_DRIVE_BUFFER) halfway along, $drive_count drive buffers in all"
+
+# ---------------------------------------------------------------------------
+# SRAM inputs
+# ---------------------------------------------------------------------------
+# The timer reads an SRAM input's slew in the view's 10 to 90% measure,
+# 4/3 of the driving cell's 20 to 80% figure, so that no approved buffer
+# meets 0.06 ns at ss even into the bare 6.9 fF pin (buf_8 0.060 ns). A
+# clkinv_8 meets it with up to about 11 fF of pin and wire when its own
+# input transition is within 0.1 ns, which a bufinv_8 beside it gives
+# whatever its input (or a clkinv_8 on a clock pin, fed by the tree's
+# buffer at the macro). Each SRAM input over CFP_ECO_SRAM_SLEW less
+# CFP_ECO_SRAM_MARGIN (percent) therefore gets such an inverter pair on
+# the macro's edge beside the pin, which legalisation moves to the nearest
+# free sites outside the halo, unless it has one already. The pins are
+# judged after the timing repair, so that its buffers and sizes are seen.
+proc cfp_sram_edge_point { iterm } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  lassign [cfp_iterm_point $iterm] x y
+  set x0 [expr { [$box xMin] / double($dbu) }]
+  set y0 [expr { [$box yMin] / double($dbu) }]
+  set x1 [expr { [$box xMax] / double($dbu) }]
+  set y1 [expr { [$box yMax] / double($dbu) }]
+  set sides [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
+    [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]
+  return [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
+}
+
+proc cfp_sram_pair { iterm first_cell name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [cfp_sram_edge_point $iterm] x y
+  set insts {}
+  foreach cell [list $first_cell $::env(CFP_ECO_SRAM_INVERTER)] suffix {a b} {
+    set master [[ord::get_db] findMaster $cell]
+    if { $master eq "NULL" } {
+      utl::error FLW 987 "eco.tcl: no master $cell"
+    }
+    set inst [odb::dbInst_create $block $master ${name}_$suffix]
+    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $inst setPlacementStatus PLACED
+    lappend insts $inst
+  }
+  lassign $insts first last
+  set net [$iterm getNet]
+  set middle [odb::dbNet_create $block ${name}_net_a]
+  set output [odb::dbNet_create $block ${name}_net_b]
+  $middle setSigType [$net getSigType]
+  $output setSigType [$net getSigType]
+  $iterm disconnect
+  [$first findITerm A] connect $net
+  [$first findITerm Y] connect $middle
+  [$last findITerm A] connect $middle
+  [$last findITerm Y] connect $output
+  $iterm connect $output
+  return $last
+}
+
+set sram_pairs {}
+set sram_kept 0
+if { $::env(CFP_ECO_SRAM_INVERTER) ne "" } {
+  set bar [expr { $::env(CFP_ECO_SRAM_SLEW) * (1.0 - $::env(CFP_ECO_SRAM_MARGIN) / 100.0) }]
+  set sram_over [cfp_sram_inputs_over $bar]
+  utl::info FLW 984 [format "eco.tcl: %d SRAM input pins over %.4f ns after the timing repair" [llength $sram_over] $bar]
+  set index 0
+  foreach item $sram_over {
+    lassign $item name slew pin
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [cfp_sram_pair_of $iterm] ne "" } {
+      utl::info FLW 985 [format "eco.tcl: SRAM input %s at %.4f ns keeps its inverter pair %.1f um away" \
+        $name $slew [cfp_sram_reach $iterm [cfp_sram_driver $iterm]]]
+      incr sram_kept
+      continue
+    }
+    while { [$block findInst cfp_eco_sram${round}_${index}_a] ne "NULL" } {
+      incr index
+    }
+    set first_cell $::env(CFP_ECO_SRAM_FIRST)
+    if { [sta::is_clock $pin] } {
+      set first_cell $::env(CFP_ECO_SRAM_CLOCK_FIRST)
+    }
+    set last [cfp_sram_pair $iterm $first_cell cfp_eco_sram${round}_$index]
+    lappend sram_pairs [list $last $iterm]
+  }
+}
+utl::info FLW 986 "eco.tcl: SRAM inputs: [llength $sram_pairs] inverter pairs inserted, $sram_kept pins over left with a pair of their own"
 utl::info FLW 963 "eco.tcl: after repair [cfp_eco_violations]"
 
 set locked {}
@@ -623,6 +785,26 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Where legalisation put the pairs' last inverters
+set farthest ""
+foreach item $sram_pairs {
+  lassign $item inst iterm
+  set output ""
+  foreach other [$inst getITerms] {
+    if { [$other isOutputSignal] } {
+      set output $other
+    }
+  }
+  set reach [cfp_sram_reach $iterm $output]
+  if { $farthest eq "" || $reach > [lindex $farthest 0] } {
+    set farthest [list $reach [$inst getName]]
+  }
+}
+if { $farthest ne "" } {
+  utl::info FLW 988 [format "eco.tcl: %d SRAM inverter pairs placed, the farthest %s %.1f um from its pin" \
+    [llength $sram_pairs] [lindex $farthest 1] [lindex $farthest 0]]
+}
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
 set touched [dict create]
