@@ -29,6 +29,28 @@ removed="$scratch/lib/removed_cells.txt"
 [ $status -eq 0 ] && [ -s "$approved" ] && [ -s "$removed" ] && [ -s "$scratch/lib/dont_use.txt" ]
 result $? "approved_cells.py writes its three lists"
 
+# Options of the hand-off script, run where a stray output folder shows
+hand_off=$PWD/scripts/approved_cells.py
+mkdir -p "$scratch/options"
+(cd "$scratch/options" && python3 "$hand_off" --help) \
+  > "$scratch/help.log" 2> "$scratch/help.err"
+status=$?
+[ $status -eq 0 ] && grep -q "^usage: approved_cells.py OUTDIR" "$scratch/help.log" &&
+  [ -z "$(ls -A "$scratch/options")" ]
+result $? "approved_cells.py answers --help with its usage and writes nothing"
+
+(cd "$scratch/options" && python3 "$hand_off" -h) > "$scratch/help_short.log" 2>&1
+status=$?
+[ $status -eq 0 ] && grep -q "^usage: approved_cells.py OUTDIR" "$scratch/help_short.log" &&
+  [ -z "$(ls -A "$scratch/options")" ]
+result $? "approved_cells.py answers -h with its usage and writes nothing"
+
+(cd "$scratch/options" && python3 "$hand_off" --out) \
+  > "$scratch/option.log" 2> "$scratch/option.err"
+status=$?
+[ $status -ne 0 ] && grep -q "unknown option --out" "$scratch/option.err" && [ -z "$(ls -A "$scratch/options")" ]
+result $? "approved_cells.py refuses the option --out and writes nothing"
+
 for cell in mux4_1 buf_12 buf_16 inv_16 clkinv_16 a2111oi_0 o2111a_1 a311o_1 o311ai_0 a32oi_1 o32a_4 \
             dfbbn_1 sdfbbp_1 lpflow_bleeder_1 clkinvlp_4 probe_p_8 probec_p_8; do
   grep -q "^sky130_fd_sc_hd__${cell} " "$removed" && ! grep -qx "sky130_fd_sc_hd__${cell}" "$approved"
@@ -349,6 +371,40 @@ ODB="$scratch/missing.odb" openroad -no_init -no_splash -exit scripts/clock_repo
   > "$scratch/clock_missing.log" 2>&1
 [ $? -eq 1 ]
 result $? "clock_report.tcl rejects a missing database"
+
+# SRAM input slew. It needs a routed database, so only its refusals are
+# tested here.
+sram_slew() {
+  local log=$1
+  shift
+  env "$@" openroad -no_init -no_splash -exit scripts/sram_slew.tcl > "$scratch/sram_$log.log" 2>&1
+}
+
+sram_slew missing ODB="$scratch/missing.odb"
+[ $? -eq 1 ] && grep -q "^sram_slew: no database" "$scratch/sram_missing.log"
+result $? "sram_slew.tcl rejects a missing database"
+
+if [ -s "$placed" ]; then
+  sram_slew no_spef ODB="$placed" SPEF="$scratch/missing.spef"
+  [ $? -eq 1 ] && grep -q "^sram_slew: no parasitics" "$scratch/sram_no_spef.log"
+  result $? "sram_slew.tcl rejects a missing SPEF"
+
+  sram_slew placed ODB="$placed"
+  [ $? -eq 1 ] && grep -q "^sram_slew: 472 of 472 SRAM input pins lie on nets without routed wires" \
+    "$scratch/sram_placed.log"
+  result $? "sram_slew.tcl rejects the placed database, whose nets have no wires"
+
+  printf '%s\n' "read_db $placed" \
+    'foreach inst [[ord::get_db_block] getInsts] {' \
+    '  if { [string match u_writeback.u_ram_low.u_macro [$inst getName]] } { $inst rename u_writeback.u_ram_low.u_sram ; break }' \
+    '}' "write_db $scratch/renamed.odb" > "$scratch/rename_macro.tcl"
+  openroad -no_init -no_splash -exit "$scratch/rename_macro.tcl" > "$scratch/rename_macro.log" 2>&1
+  sram_slew renamed ODB="$scratch/renamed.odb"
+  [ $? -eq 1 ] && grep -q "^sram_slew: found 7 of 8 SRAM macros" "$scratch/sram_renamed.log"
+  result $? "sram_slew.tcl rejects a database with one SRAM macro that it cannot find"
+else
+  result 1 "SRAM slew check not run: $placed is missing"
+fi
 
 # Hand-off abstract against the pin file and the database
 python3 tests/views/gen_views.py "$scratch/views" > "$scratch/gen_views.log" 2>&1
