@@ -237,10 +237,14 @@ export CFP_ECO_CLOCK_BUFFER     ?= sky130_fd_sc_hd__clkbuf_16
 # CFP_ECO_SRAM_FIRST (CFP_ECO_SRAM_CLOCK_FIRST on a clock pin) driving a
 # CFP_ECO_SRAM_INVERTER that drives the pin alone. A pin whose pair lies
 # within CFP_ECO_SRAM_REACH um keeps it. CFP_ECO_SRAM_INVERTER empty: the
-# pins are judged but not repaired.
-export CFP_ECO_SRAM_SLEW         ?= 0.06
+# pins are judged but not repaired. Off, and judged at the SDC's 1.0 ns: on
+# a routed block of this flow (probe SE1) 442 pairs met 0.06 ns but the
+# ECO's detailed routing ended at 674 violations, 208 after a second round,
+# most on met4 at the SRAM pin edges. CFP_ECO_SRAM_SLEW=0.06
+# CFP_ECO_SRAM_INVERTER=sky130_fd_sc_hd__clkinv_8 turns it on.
+export CFP_ECO_SRAM_SLEW         ?= 1.0
 export CFP_ECO_SRAM_MARGIN       ?= 5
-export CFP_ECO_SRAM_INVERTER     ?= sky130_fd_sc_hd__clkinv_8
+export CFP_ECO_SRAM_INVERTER     ?=
 export CFP_ECO_SRAM_FIRST        ?= sky130_fd_sc_hd__bufinv_8
 export CFP_ECO_SRAM_CLOCK_FIRST  ?= sky130_fd_sc_hd__clkinv_8
 export CFP_ECO_SRAM_REACH        ?= 60
