@@ -239,8 +239,9 @@ export CFP_ECO_CLOCK_BUFFER     ?= sky130_fd_sc_hd__clkbuf_16
 # within CFP_ECO_SRAM_REACH um keeps it. CFP_ECO_SRAM_INVERTER empty: the
 # pins are judged but not repaired. Off, and judged at the SDC's 1.0 ns: on
 # a routed block of this flow (probe SE1) 442 pairs met 0.06 ns but the
-# ECO's detailed routing ended at 674 violations, 208 after a second round,
-# most on met4 at the SRAM pin edges. CFP_ECO_SRAM_SLEW=0.06
+# ECO's detailed routing ended at 674 violations, and 413 and about 207 in
+# the next two rounds, most on met4 at the SRAM pin edges, with 10 addr1
+# pins still over (0.112 ns) on routes of 17 to 35 fF round that corner. CFP_ECO_SRAM_SLEW=0.06
 # CFP_ECO_SRAM_INVERTER=sky130_fd_sc_hd__clkinv_8 turns it on.
 export CFP_ECO_SRAM_SLEW         ?= 1.0
 export CFP_ECO_SRAM_MARGIN       ?= 5

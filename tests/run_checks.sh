@@ -106,7 +106,7 @@ limited=$(grep -c "^ *max_transition : 0.06 ;$" "$lib")
 result $? "every SRAM input of the Liberty copy is held to 0.06 ns ($limited of 9 pins and buses)"
 
 grep -q "SRAM inputs are held to 0.06 ns" constraints/cfp.sdc &&
-  grep -q "every SRAM input to 0.06 ns" signoff/cfp.toml
+  grep -q "own limit is 0.06 ns at ss" signoff/cfp.toml
 result $? "the SDC and the sign-off configuration give the same SRAM input limit"
 
 # The kit's view with the address limit of port 1 taken out
