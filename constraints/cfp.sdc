@@ -63,13 +63,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM has only a typical view, so its delays and checks get twice the
-# margin. Setup checks take the late derate and hold checks the early one,
-# and the view's hold times are negative (-0.056 ns), so 0.90 raises them.
+# The SRAM has only a typical view, so its delays and setup checks get
+# twice the margin. Its hold checks are not derated: the view's hold times
+# are negative (-0.056 ns), so an early derate above 1 would loosen them,
+# and the sign-off refuses one below 1, which reads it as helping.
 set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early -cell_delay 0.90 $sram
 set_timing_derate -late  -cell_delay 1.10 $sram
-set_timing_derate -early -cell_check 0.90 $sram
 set_timing_derate -late  -cell_check 1.10 $sram
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]

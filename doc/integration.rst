@@ -151,7 +151,7 @@ below, from the SDC.
    =====  ============  ============  ===============  ==============
 
 Cell and net delays are derated by 5% early and late, and the SRAMs' delays and
-setup and hold checks by 10%.
+setup checks by 10%. The SRAMs' hold times are negative and are not derated.
 Every crossing between the clocks is a two-flop synchronizer or data held
 under one by a four-phase handshake, and is bounded to 12.5 ns.
 

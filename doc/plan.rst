@@ -198,7 +198,9 @@ position in the functional mode.
 
 The macro has only a typical view (tt, 1.8 V, 25 C), so its delays and
 checks at the slow and fast corners, the half period above included, are
-estimates. They are timed with a 10% derate in place of 5%. The view is
+estimates. They are timed with a 10% derate in place of 5%, except the
+hold checks, whose negative times a multiplicative derate cannot make
+stricter in a form that the sign-off accepts. The view is
 characterized for input transitions of at most 0.04 ns, which no approved
 buffer meets at the slow corner. Every SRAM input is therefore held to
 0.06 ns at the slow corner, where the driving cells are 1.6 to 1.9 times
