@@ -18,36 +18,31 @@ approved cell list and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 Ports, formats and registers are defined in Huelva-CFP color-flow
 post-processor: interface, which this datasheet follows.
 
-The block is not signed off: on the fallback outline every check of the
-sign-off passes but the outline goal, and the project's own clock report
-and utilization check fail (section 12). The views in views/, the
-port-budget frame and insertion delay of section 4, the supply figures
-of section 3 and the open items of section 12 come from run fallback-22,
-a clean ``make signoff`` of commit 7ff97a9 (the tree with repeaters round
-the macros, and ECO rounds until none is left; Run record: fallback
-outline, section 16). The latency, scan chains and cell count of sections
-6, 9 and 11 come from run fallback-17, a clean ``make signoff`` of commit
-ef46b5d and the flow of release 1.0, whose views the release holds;
-fallback-22 passed the same latency, scan and four-state checks. The
-other figures of sections 2 to 11 still come from run fallback-3 unless
-another run is named, and were not measured again. fallback-3 is the
-``make signoff`` of commit 627a37c on the fallback outline at 25%
-utilization. fallback-16 is that outline with the SRAM columns on the
-router's via-site grid and met4 obstructions beside the SRAM pins
-(Huelva-CFP color-flow post-processor: floorplan, section 3), a hold
-margin of 0.07 ns, a converging global placement, global route keeping
-more of met1 and met2 for pin access, repeaters on the SRAM clock feeds,
-and the ECO stage in four rounds on the routed block; it is not one clean
-run of one commit (Run record: fallback outline, section 13), and
-fallback-17 is its flow run once from a clean clone (section 14).
+The block is not signed off. On the fallback outline the sign-off of run
+fallback-27 misses the outline goal and the clock-pin slew, and the
+project's own checks of utilization, clock-tree slew and SRAM input slew
+fail (section 12). fallback-27 is the project's final run. Its ``make``
+stages ran with NUM_CORES=10 in a clean clone, those up to detailed
+routing at commit fa7b2d1, and the ECO stage, the final database, the
+views and the first sign-off at commit 769c496. Its sign-off was run again
+at commit 40dce29, whose SDC no longer derates the SRAMs' hold checks (Run
+record: fallback outline, section 18). The views in views/ and the figures
+of sections 2 to 12 are fallback-27's unless another run is named. The
+figures that fallback-27 did not measure still come from older runs and
+probes, which are named where they are given. They are the opening of the
+abstract's bloated box on spine-27 (section 2), the result of the earlier
+port-budget frame on fallback-7 and the insertion delay of the views of
+release 1.0, which are fallback-17's (section 4), and the global-route
+overflow of the 30% probes sb30w and util30-c and the sweep of the clock
+gates' test enables on the RTL (section 12).
 
 2  Outline, pins and layers
 ===========================
 
 The block is built on the fallback outline of its floorplan document
 (section 2), at 25% utilization, because the specified 45% outline (die
-2118.30 x 1468.80 um) did not route. The outline is given below, with the
-origin at the die's lower left corner.
+2118.30 x 1468.80 um) did not route. The outline of run fallback-27 is
+given below, with the origin at the die's lower left corner.
 
 .. table:: Outline
 
@@ -81,8 +76,9 @@ positions are those of the released abstract.
                    ``hrdata``, ``hreadyout``, ``hresp``, south to north
    =====  =======  ==============================================================
 
-The south edge carries 256 pins of 21 ports, from x = 1042.59 to 1280.87
-um, and the west edge 104 pins of 18 ports, from y = 20.74 to 230.86 um.
+In the abstract of fallback-27 the south edge carries 256 pins of 21
+ports, from x = 1042.59 to 1280.87 um, and the west edge 104 pins of 18
+ports, from y = 20.74 to 230.86 um.
 The pin shapes are 0.28 x 1.4 um on the south edge and 1.4 x 0.3 um on the
 west edge, on the die boundary.
 
@@ -109,12 +105,13 @@ the box left 1.7 um open at the north edge on run spine-27.
 ===================
 
 The block has one supply pair, VPWR and VGND, with no power domains. Its
-supply pins are its met5 straps, which run east to west across the core
-width (x = 10.12 to 2313.34 um) in 58 pairs of VGND and VPWR, one pair
-every 27.2 um. The chip grid connects to them on met5. The SRAMs' vccd1 and
+supply pins are its met5 straps. In the abstract of run fallback-27 they
+run east to west across the core width (x = 10.12 to 2313.34 um) in 58
+pairs of VGND and VPWR, one pair every 27.2 um. The chip grid connects to
+them on met5. The SRAMs' vccd1 and
 vssd1 are joined to VPWR and VGND inside the block.
 
-The supply figures are given below.
+The supply figures are given below, each with its source.
 
 .. table:: Supply figures
 
@@ -122,9 +119,9 @@ The supply figures are given below.
    Figure                              Value                                Source
    ==================================  ===================================  ==========================
    supply at the signed-off corner     1.60 V (ss, 100 C)                   specification
-   static drop, worst rail (VPWR)      0.39% (6.26 mV), limit 2%            fallback-22 sign-off
-   static drop, VGND                   0.31% (4.91 mV), limit 2%            fallback-22 sign-off
-   power on the bench workload         165.5 mW, of it 107.8 mW in SRAMs    fallback-22 sign-off, ss,
+   static drop, worst rail (VPWR)      0.61% (9.71 mV), limit 2%            fallback-27 sign-off
+   static drop, VGND                   0.43% (6.94 mV), limit 2%            fallback-27 sign-off
+   power on the bench workload         165.6 mW, of it 107.8 mW in SRAMs    fallback-27 sign-off, ss,
                                                                             functional mode
    SRAM power assumed for the drop     9 mW per SRAM at full rate           estimate (section 11)
    ==================================  ===================================  ==========================
@@ -154,6 +151,20 @@ Cell and net delays are derated by 5% early and late, and the SRAMs' delays and
 setup checks by 10%. The SRAMs' hold times are negative and are not derated.
 Every crossing between the clocks is a two-flop synchronizer or data held
 under one by a four-phase handshake, and is bounded to 12.5 ns.
+
+The sign-off of run fallback-27 times both modes at three corners. Its
+worst slacks are given below.
+
+.. table:: Worst slacks (fallback-27 sign-off)
+
+   ======  ====================  ============  ============  ============
+   Mode    Checks                ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+   ======  ====================  ============  ============  ============
+   func    setup and recovery    +0.004 ns     +2.510 ns     +3.569 ns
+   func    hold and removal      +0.282 ns     +0.093 ns     +0.023 ns
+   shift   setup and recovery    +5.856 ns     +8.881 ns     +10.201 ns
+   shift   hold and removal      +0.282 ns     +0.093 ns     +0.023 ns
+   ======  ====================  ============  ============  ============
 
 Each port has the budget below for the logic outside the block, counted from
 the mean arrival of its clock at the block's registers, with a minimum delay
@@ -187,23 +198,24 @@ that frame: an input's setup arc plus the latest insertion delay, and a
 clock-to-output arc at 15 fF less the earliest, must each be at most the
 period less the budget less the setup uncertainty (7.1 ns for a stream
 input, 5.85 ns for the frame-memory streams, 10.4 ns for AHB-Lite). Both
-models of run fallback-22 pass: the worst input is ``s_frd_tdata[0]``
-(5.032 ns against 5.850 ns at ss) and the worst output ``m_fwr_tdata[1]``
-(2.247 ns against 5.850 ns at ss). A chip tree that treats the clock port
+models of run fallback-27 pass. Their worst input is ``s_frd_tdata[6]``
+(5.279 ns against 5.850 ns at ss) and their worst output ``m_fwr_tdata[7]``
+(2.367 ns against 5.850 ns at ss). A chip tree that treats the clock port
 as a sink instead would see each output later by the insertion delay
-below; the earlier check, in that frame, failed 67 of 120 outputs of
-fallback-7's slow model. The insertion delay of run fallback-22, from the
-clock-tree-path arcs of its two models (fallback-17's, in release 1.0:
-clk 4.40 to 5.16 ns at ss and 1.60 to 1.89 ns at ff, hclk 1.92 to 2.01
-ns and 0.72 to 0.77 ns):
+below. The earlier check, in that frame, failed 67 of 120 outputs of the
+slow model of run fallback-7. The insertion delay of run fallback-27, from
+the clock-tree-path arcs of its two models, is given below. The models of
+release 1.0 are those of run fallback-17, whose insertion delay is 4.40
+to 5.16 ns at ss and 1.60 to 1.89 ns at ff on ``clk``, and 1.92 to 2.01
+ns and 0.72 to 0.77 ns on ``hclk``.
 
-.. table:: Insertion delay of the timing models (fallback-22)
+.. table:: Insertion delay of the timing models (fallback-27)
 
    =====  ================  ================
    Clock  ss_100C_1v60      ff_n40C_1v95
    =====  ================  ================
-   clk    6.78 to 7.55 ns   2.51 to 2.85 ns
-   hclk   2.37 to 2.48 ns   0.90 to 0.95 ns
+   clk    7.30 to 8.04 ns   2.70 to 3.04 ns
+   hclk   2.21 to 2.36 ns   0.82 to 0.90 ns
    =====  ================  ================
 
 5  Resets
@@ -254,7 +266,7 @@ of the correlation and B-mode beats j + 1 (K = 3), or for the line's last
 pixel the later of the two inputs' last beats of the line. Frame-start holds
 for the prior frame (section 7) and configuration loads (Huelva-CFP
 color-flow post-processor: interface, section 4.1) add to this. The sign-off
-bench of run fallback-17 measured 21 cycles for each of the 10,240 pixels of
+bench of run fallback-27 measured 21 cycles for each of the 10,240 pixels of
 the continuous workload and 20 to 21 cycles for the 960 pixels of the run
 with gaps.
 
@@ -362,20 +374,20 @@ COMMIT.
 gate on, and both resets must be applied after it (Huelva-CFP color-flow
 post-processor: interface, section 7). In functional operation ``scan_en``
 and ``test_mode`` are held low, and every ``scan_out`` then reads 0. The six
-chains of run fallback-17 are given below.
+chains of run fallback-27 are given below.
 
-.. table:: Scan chains (fallback-17)
+.. table:: Scan chains (fallback-27)
 
    ======  =====  ==========================================================
    Chain   Flops  Clocks
    ======  =====  ==========================================================
-   0       762    the 286 ``hclk`` flops, then ``clk`` flops behind the
+   0       765    the 286 ``hclk`` flops, then ``clk`` flops behind the
                   lockup latch (``scan_in[0]`` is timed on ``hclk``)
-   1 to 3  762    ``clk``
-   4, 5    761    ``clk``
+   1, 2    765    ``clk``
+   3 to 5  764    ``clk``
    ======  =====  ==========================================================
 
-The chains hold 4,570 flops (286 on ``hclk`` and 4,284 on ``clk``), leave no
+The chains hold 4,587 flops (286 on ``hclk`` and 4,301 on ``clk``), leave no
 flop unstitched and pass 43 clock gates, each with its test enable driven
 by logic. Chain 0 passes from the
 ``hclk`` flops to the ``clk`` flops once, through the lockup latch
@@ -390,9 +402,9 @@ A chain is shifted as follows.
 2. Drive ``clk`` and ``hclk`` in phase from one 20 MHz tester clock.
 3. Apply ``scan_in`` within 10 ns after each rising edge, and strobe
    ``scan_out`` within the last 10 ns before the next one.
-4. Shift 762 cycles to load or unload every chain.
+4. Shift 765 cycles to load or unload every chain.
 
-The shift simulation of run fallback-17's final database read 0 of 96 bits
+The shift simulation of run fallback-27's final database read 0 of 96 bits
 wrong on each chain, and the four-state simulation of its final netlist
 passes 10 of 10 checks. Only the shift mode is timed by the sign-off. Capture
 (``scan_en`` = 0 with ``test_mode`` = 1) has no mode of its own.
@@ -405,10 +417,9 @@ check-views`` checks the abstract and the timing models. The committed
 abstract and timing models in the views folder come from the release run by
 ``make release-views``, each with a first line that names that run, and the
 sign-off proves them equal to the views of a fresh ``make signoff``. The
-first sign-off of fallback-3, within its ``make signoff``, found the views
-folder still holding fallback-2's release views, so its rebuilt check
-failed. The recorded sign-off ran with fallback-3's own release views in
-the folder, and its rebuilt check passes.
+views folder holds the views of run fallback-27, released from its ``make
+views`` at commit 769c496, and the sign-off of fallback-27 at commit
+40dce29 finds them equal to the views rebuilt from its final database.
 
 .. table:: Hand-off views
 
@@ -438,62 +449,66 @@ constant outputs (``hrdata`` bits 16 to 19, 24, 25 and 28 to 31, and
 These figures rest on estimates rather than on characterized views.
 
 * The SRAM has a typical-only timing view, which is used at every corner
-  with a derate of 10% instead of 5%. Every path through an SRAM, including
+  with its delays and setup checks derated by 10% instead of 5% and its
+  hold checks at the view's figures. Every path through an SRAM, including
   the half-period read path, is timed on it.
 * Each SRAM is taken as 9 mW at full rate for the static drop.
 * The SRAMs' 107.8 mW of the workload power is the 35.8 mW of the same
   typical view and the 9 mW per SRAM assumed above.
-* The cell count was planned at 36,000. The block has 50,283 cells at
-  synthesis and 59,516 in the final database of fallback-17, taps and
-  fillers aside, after placement, 637 channel buffers, the tree, repair,
+* The cell count was planned at 36,000. In run fallback-27 the block has
+  50,565 cells at synthesis and 60,855 in the final database, taps and
+  fillers aside, after placement, 602 channel buffers, the tree, repair,
   the ECO stage and antenna diodes.
 
 12  Open items
 ==============
 
-The block is not signed off. On run fallback-22 every check of the
-sign-off passes but the outline goal and rebuilt: routing, DRC and LVS
-with the kit's decks, antennas, setup and hold at every corner in both
-modes (+0.116 ns at ss, +0.008 ns at ff), clock skew and clock-pin slew
-(111.05 ps at tt), slew, capacitance and fanout, IR drop (0.39%), power,
-parasitics, the bench, coverage, mutants, equivalence and gate
-simulation. Its sign-off within ``make signoff`` ended SIGNOFF FAIL with
-28 checks passed, goals open and rebuilt failed, because the views folder
-then held fallback-17's views; it now holds fallback-22's, and the
-rebuilt check passes on fallback-22's database with them (no second run
-of that commit has repeated it). The release run, fallback-19 (``make
-signoff`` with the release bars in a fresh clone of commit 64f87aa, the
-flow of fallback-17), ended SIGNOFF FAIL with 30 checks passed and only
-goals failed (Run record: release).
-Of the project's own checks, utilization and clocks fail, and cells,
-scan, four-state, pins, views and latency pass. The open items:
+The block is not signed off. The sign-off of run fallback-27 at commit
+40dce29 passes every check but the outline goal and the clock-pin slew,
+which it lists as open. It passes routing, DRC and LVS with the kit's
+decks, antennas, setup and hold at every corner in both modes (section 4),
+port skew (0.282 ns on ``clk`` and 0.077 ns on ``hclk`` at ss), slew,
+capacitance and fanout, IR drop (0.61%), power, parasitics, the SDC, the
+rebuilt views, the bench, coverage, mutants, equivalence and gate
+simulation. Of the project's own checks on the final layout of
+fallback-27, utilization, clocks and SRAM input slew fail, and cells,
+scan, four-state, pins, views and latency pass. The open items are given
+below.
 
 .. table:: Open items
 
    ===============================  ==============================================================
-   Item                             Figure (fallback-22)
+   Item                             Figure (fallback-27)
    ===============================  ==============================================================
-   outline goal (``die_area_um2``)  missed: 3,741,328 um2 against at most 3,111,400 um2, because
+   outline goal (``die_area_um2``)  missed, 3,741,328 um2 against at most 3,111,400 um2, because
                                     the block is built on the fallback outline at 25%
-   utilization (own check)          24.95% of the core less the SRAMs at synthesis against the
-                                    specification's 45% (74.60% of the core with the SRAMs)
-   own clock report                 clock-tree pin slew at tt 0.254 ns on ``clk`` (9 of 7,733
-                                    tree pins over, on six short tree nets that global routing
-                                    takes the long way round the spine's south end) and 0.164 ns
-                                    on ``hclk`` (3 of 417), limit 0.15 ns; clk skew 0.277 ns at
-                                    ss passes (fallback-17: 0.458 ns, 507 of 6,899 pins)
+   clock-pin slew (sign-off)        167.39 ps at tt against at most 150 ps, on 6 of 4,588 clock
+                                    pins, the worst at ``u_lateral.g_component[0].result[0]``
+                                    on the tree net ``clknet_3_0_0_u_lateral.stage3_clock``
+   utilization (own check)          25.08% of the core less the SRAMs at synthesis against the
+                                    specification's 45% (74.56% of the core with the SRAMs)
+   own clock report                 clock-tree pin slew at tt 0.191 ns on ``clk`` against at
+                                    most 0.150 ns, with 13 of 7,798 tree pins over, on the SRAM
+                                    feed net ``cfp_sram_feed_net4666`` and the tree net
+                                    ``cfp_tree_net5068``. ``hclk`` passes at 0.125 ns, and the
+                                    ``clk`` skew of 0.271 ns at ss passes.
+   SRAM input slew (own check)      439 of 472 SRAM input pins over 0.06 ns at ss, the worst
+                                    0.566 ns at ``u_writeback.u_ram_low.u_macro/addr1[2]``. The
+                                    ECO stage leaves these nets out of its repair, because its
+                                    inverter pairs did not route clean on probe SE1 (Run
+                                    record: fallback outline, section 18).
    shift-mode timing model          none, so chip-level scan timing needs the netlist and SPEF
-   clock gates in test mode         the bench catches 38 of 38 gates with their test enable cut,
-                                    with phases that rely on the RTL's structure beyond the
-                                    specification
+   clock gates in test mode         a sweep on the RTL catches 38 of 38 gates with their test
+                                    enable cut (Huelva-CFP color-flow post-processor: strip
+                                    floorplan runs, section 7), with phases that rely on the
+                                    RTL's structure beyond the specification
    ===============================  ==============================================================
 
 The specified 45% outline did not route with any of the arrangements tried
 (the grid, the central spine and the strips), and the spine still
 overflowed at 30% (probes sb30w, 6,706, and util30-c with the current
 flow, 11,256), so the block is built at 25%. There the global route of
-fallback-3 leaves 45 units of overflow after the tree and 50 after repair
-on the guides, that of fallback-9 62, those of fallback-16 and
-fallback-17 71 and that of fallback-22 70 after repair (Huelva-CFP color-flow post-processor:
+fallback-27 leaves 62 units of overflow after repair, and its detailed
+route ends with 0 violations (Huelva-CFP color-flow post-processor:
 floorplan, sections 2 and 9). The outline goal stays in the locked limits
 and is missed.

@@ -94,3 +94,9 @@ fallback-24,spine,"final (GDS, full sign-off)",0.044,0.000,3.598,0.035,,86,0,451
 fallback-25,spine,"final (GDS, full sign-off)",-0.889,,,,,79,0,,,"make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record in a fresh clone of b69c1dd, a side commit on 0663142 with the mending at 0.17 ns, side by side with fallback-24; global route 79 after repair, detailed routing 0 violations; own clock report at tt before the ECO: clk 0.159 ns (3 tree pins over), hclk 0.090 ns; eight ECO rounds (round 4 read setup -2.092 ns before its repair), the last still finding 7 pins; sign-off SIGNOFF FAIL with 26 passed, failed slack (setup -0.889 ns at ss, hsel to u_regs.hrdata[12]), electrical (slew up to 3.413 ns at ss on _104331_/B1) and rebuilt; own clock report clk 0.154 ns at tt; not merged"
 fallback-26,spine,stopped,,,,,,,,,,"make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record in a fresh clone of commit 5cab64b (the ECO judging SRAM outputs by net capacitance); stopped during synthesis since it could not finish within the session; no figures"
 PE1,spine,ECO (probe),,,,,,,,,,"probe: make eco NUM_CORES=14 of commit 5cab64b on a copy of fallback-24's routed database before its ECO; round 1 found 74 pins over at no margin, among them u_prefetch.u_ram_high.u_macro/dout1[24] at 34.01 fF (the new SRAM output check), put drive buffers beside hrdata[6] and u_prefetch.u_ram_high.read_data[15] and [20], routed 387 nets again to 0 violations; round 2 found 37 pins over, no SRAM output over at no margin; stopped in round 2 at the end of the session"
+SL0,spine,detailed route (probe),,,,,,,0,,,"probe: make synth to route NUM_CORES=7 of commit 240ab02 in a fresh clone (the flow before the persistence, snapshot and prefetch repairs), to give the SRAM input repair a routed block; detailed routing 0 violations in 52 min"
+SE1,spine,ECO (probe),0.032,,,0.03,,,~207,,,"probe: the ECO of the SRAM input inverter pairs (commit 9ed45a8, make eco NUM_CORES=3) on a copy of SL0's routed database; the own check sram_slew read 436 of 472 SRAM inputs over 0.06 ns at ss before (worst 0.551 ns, u_writeback.u_ram_low addr1[2] behind a buf_1); round 1 put 442 inverter pairs at the macro edges (the farthest 55 um from its pin) and left 12 pins over (0.112 ns), rounds 2 and 3 four more pairs and 10 addr1 pins over on 17 to 35 fF routes; detailed routing 251, then 674 after the antenna rounds, 413 after round 2 and about 207 when stopped in round 3, most on met4 at the SRAM pin edges; the repair is off by default"
+H27,spine,stopped,,,,,,,,,,"make synth to route NUM_CORES=7 of the persistence and prefetch repairs before the snapshot repair landed; stopped in detailed routing when fallback-27 started"
+fallback-27a,spine,stopped (clock tree),0.058,0.000,3.454,-1.895,0.097,,,438205,57749,"first attempt of fallback-27 (commit 00df8c2, NUM_CORES=7): the tree step stopped with FLW-0944 (an upper tree buffer moved inside u_prefetch.u_ram_high, over 20 grid cells from a free one); restarted from the tree at cc1aab6, where hold read -1.895 ns at ff (-4.804 at ss) after 794 hold buffers on the new status synchronizer's first stage, which the SDC did not yet list among the crossing first stages; stopped and run again from synthesis at fa7b2d1"
+fallback-27,spine,"final (GDS, full sign-off)",0.004,0.000,3.569,0.023,-0.027,62,0,451419,60855,"signoff lock, make clean-flow, make synth to route NUM_CORES=10 in a fresh clone of fa7b2d1, then make eco, final, views and rebuilt-views NUM_CORES=10 at 769c496 (ECO defaults only: SRAM input repair off); global route 62 after repair, detailed routing 0 violations; ECO rounds found 50, 52, 17 and 0 pins over at no margin; sign-off at 769c496: SIGNOFF FAIL with 26 passed, failed clocks (clock-pin slew 167.39 ps at tt on 6 of 4588 pins, clknet_3_0_0_u_lateral.stage3_clock), sdc (the SRAM's early cell_check derate 0.90 read as helping) and rebuilt (old views), goals open; setup +0.004 ns at ss, hold +0.023 ns at ff, port skew 0.282 ns, IR 0.61%, 165.6 mW; own checks: cells, scan, four_state, pins, views and latency pass, utilization, clocks (clk 0.191 ns at tt, 13 tree pins over) and sram_slew (439 of 472 over 0.06 ns, worst 0.566 ns) fail; sign-off run again on its database at 40dce29 with the views released from it: see runs fallback section 18"
+fallback-28,spine,ECO (stopped),-0.116,,,-0.086,,,,,,"make eco NUM_CORES=8 CFP_ECO_CLOCK_SLEW=0.25 CFP_ECO_CLOCK_SPLIT_SLEW=0.25 of commit 40dce29 on a copy of fallback-27's routed database after its ECO: round 1 split the three clock nets over 0.25 ns at ss (cfp_sram_feed_net4666 0.296 ns, cfp_tree_net5068 0.284 ns, clknet_3_0_0_u_lateral.stage3_clock 0.264 ns), and each later round found the new net of the lateral clock at 0.260 to 0.268 ns over 379 to 595 um of guides and split it again, while setup fell to -0.313 ns and hold to -0.086 ns; stopped in round 4 as not converging"
