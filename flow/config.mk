@@ -231,21 +231,23 @@ export CFP_ECO_CLOCK_NETS ?= network
 export CFP_ECO_CLOCK_SLEW       ?=
 export CFP_ECO_CLOCK_SPLIT_SLEW ?= 0.24
 export CFP_ECO_CLOCK_BUFFER     ?= sky130_fd_sc_hd__clkbuf_16
-# SRAM inputs (flow/eco.tcl): a pin over CFP_ECO_SRAM_SLEW (ns, the own
-# SRAM slew check's limit at ss) is left at no margin, and one over it less
-# CFP_ECO_SRAM_MARGIN (percent) gets a pair of inverters beside it, a
-# CFP_ECO_SRAM_FIRST (CFP_ECO_SRAM_CLOCK_FIRST on a clock pin) driving a
-# CFP_ECO_SRAM_INVERTER that drives the pin alone. A pin whose pair lies
-# within CFP_ECO_SRAM_REACH um keeps it. CFP_ECO_SRAM_INVERTER empty: the
-# pins are judged but not repaired. Off, and judged at the SDC's 1.0 ns: on
-# a routed block of this flow (probe SE1) 442 pairs met 0.06 ns but the
-# ECO's detailed routing ended at 674 violations, and 413 and about 207 in
-# the next two rounds, most on met4 at the SRAM pin edges, with 10 addr1
-# pins still over (0.112 ns) on routes of 17 to 35 fF round that corner. CFP_ECO_SRAM_SLEW=0.06
-# CFP_ECO_SRAM_INVERTER=sky130_fd_sc_hd__clkinv_8 turns it on.
+# SRAM inputs (flow/eco.tcl): every SRAM input has a driver of its own
+# from the tree step on (flow/sram_pairs.tcl, CFP_SRAM_PAIR_* in
+# flow/cts.mk). The ECO recognises a pair by its last cell,
+# CFP_ECO_SRAM_INVERTER, within CFP_ECO_SRAM_REACH um of the pin, and keeps
+# it and its nets out of the timing repair. A pin over CFP_ECO_SRAM_SLEW
+# (ns at ss) counts as left at no margin, and one over it less
+# CFP_ECO_SRAM_MARGIN (percent) without a pair gets one on the routed
+# block, a CFP_ECO_SRAM_FIRST (CFP_ECO_SRAM_CLOCK_FIRST on a clock pin)
+# driving a CFP_ECO_SRAM_INVERTER. That insertion stays at the SDC's
+# 1.0 ns: on a routed block of this flow (probe SE1) 442 pairs met 0.06 ns
+# but the ECO's detailed routing ended at 674 violations, and 413 and
+# about 207 in the next two rounds, shorts and spacing between the new
+# pin wires and the macros at the SRAM pin edges, with 10 addr1 pins
+# still over (0.112 ns) on routes of 17 to 35 fF round that corner.
 export CFP_ECO_SRAM_SLEW         ?= 1.0
 export CFP_ECO_SRAM_MARGIN       ?= 5
-export CFP_ECO_SRAM_INVERTER     ?=
+export CFP_ECO_SRAM_INVERTER     ?= $(CFP_SRAM_PAIR_LAST)
 export CFP_ECO_SRAM_FIRST        ?= sky130_fd_sc_hd__bufinv_8
 export CFP_ECO_SRAM_CLOCK_FIRST  ?= sky130_fd_sc_hd__clkinv_8
 export CFP_ECO_SRAM_REACH        ?= 60

@@ -14,6 +14,16 @@ export CFP_CTS_BALANCE_TOLERANCE ?= 0.1
 # Buffer of its own at each SRAM clock pin, after the tree
 export CFP_SRAM_CLOCK_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 
+# A driver of its own in front of every SRAM input (flow/sram_pairs.tcl):
+# CFP_SRAM_PAIR_FIRST (CFP_SRAM_PAIR_CLOCK_FIRST on a clock pin) driving
+# CFP_SRAM_PAIR_LAST, which drives the pin alone, or a conb_1 of its own
+# on a tied pin. CFP_SRAM_PAIR_LAST empty for none. The stages report how
+# many of these drivers lie over CFP_SRAM_PAIR_REACH um from their pin.
+export CFP_SRAM_PAIR_FIRST       ?= sky130_fd_sc_hd__bufinv_8
+export CFP_SRAM_PAIR_CLOCK_FIRST ?= sky130_fd_sc_hd__clkinv_8
+export CFP_SRAM_PAIR_LAST        ?= sky130_fd_sc_hd__clkinv_8
+export CFP_SRAM_PAIR_REACH       ?= 20
+
 # Sinks further than this from their leaf buffer (um) get a sibling leaf
 # buffer of their own (flow/cts.tcl); empty for none
 export CFP_CTS_LEAF_REACH ?= 150

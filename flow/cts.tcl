@@ -2,6 +2,7 @@
 # cts.tcl: clock tree hook, port buffers and latency balancing
 # ===========================================================================
 source $::env(CFP_FLOW_DIR)/padding.tcl
+source $::env(CFP_FLOW_DIR)/sram_pairs.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree nodes
@@ -542,6 +543,26 @@ proc cfp_centre {iterm} {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# An upper tree net whose loads are all sinks is a leaf too: on
+# fallback-27 clknet_3_0_0_u_lateral.stage3_clock, a level-3 net behind a
+# clock gate, drove seven u_lateral registers over 462 um of guides from
+# one clkbuf_16, and its six far pins were the sign-off's worst clock pins
+# (167.39 ps at tt against 150).
+proc cfp_sinks_only {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set cell [[[$iterm getInst] getMaster] getName]
+    if { [string match *lclkp* $cell] || [regexp {__(clk)?(buf|inv|dlybuf4s[0-9]+)_[0-9]+$} $cell] } {
+      return 0
+    }
+    incr loads
+  }
+  return [expr { $loads > 0 }]
+}
+
 proc cfp_split_far_sinks {reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -553,6 +574,8 @@ proc cfp_split_far_sinks {reach} {
   set nets {}
   foreach net [$block getNets] {
     if { [regexp {^clknet_([0-9]+_[0-9]+__)?leaf_} [$net getName]] } {
+      lappend nets $net
+    } elseif { [regexp {^clknet_} [$net getName]] && [cfp_sinks_only $net] } {
       lappend nets $net
     }
   }
@@ -1037,6 +1060,9 @@ if { [info commands cfp_tree_builder] eq "" } {
     set detached [cfp_detach_sram_clocks]
     cfp_tree_builder {*}$args
     cfp_attach_sram_clocks $detached $::env(CFP_SRAM_CLOCK_BUFFER)
+    if { $::env(CFP_SRAM_PAIR_LAST) ne "" } {
+      cfp_sram_pairs
+    }
     if { $::env(CFP_CTS_LEAF_REACH) ne "" } {
       cfp_split_far_sinks $::env(CFP_CTS_LEAF_REACH)
     }

@@ -7,6 +7,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(CFP_FLOW_DIR)/pre_global_route.tcl
+# The nets of the SRAM inputs' own drivers (flow/sram_pairs.tcl) stay out
+# of the repair below.
+source $::env(CFP_FLOW_DIR)/sram_pairs.tcl
+if { $::env(CFP_SRAM_PAIR_LAST) ne "" } {
+  cfp_sram_pairs_hold
+}
 
 pin_access
 global_route -allow_congestion -congestion_iterations 30 -verbose \
@@ -54,6 +60,9 @@ if { $repaired } {
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+if { $::env(CFP_SRAM_PAIR_LAST) ne "" } {
+  cfp_sram_pairs_report $::env(CFP_SRAM_PAIR_REACH)
+}
 
 estimate_parasitics -global_routing
 source $::env(CFP_FLOW_DIR)/post_global_route.tcl

@@ -18,3 +18,6 @@ estimate_parasitics -placement
 
 source $::env(CFP_FLOW_DIR)/timing_report.tcl
 cfp_timing_report 4_cts
+if { $::env(CFP_SRAM_PAIR_LAST) ne "" } {
+  cfp_sram_pairs_report $::env(CFP_SRAM_PAIR_REACH)
+}
