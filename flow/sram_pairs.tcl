@@ -81,7 +81,7 @@ proc cfp_sram_pair_master { name } {
 proc cfp_sram_pairs {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+  lassign $::env(CFP_MACRO_HALO) halo_x halo_y
   set halo [expr { max($halo_x, $halo_y) }]
   set first_master [cfp_sram_pair_master $::env(CFP_SRAM_PAIR_FIRST)]
   set clock_first_master [cfp_sram_pair_master $::env(CFP_SRAM_PAIR_CLOCK_FIRST)]
