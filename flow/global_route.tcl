@@ -54,6 +54,9 @@ if { $repaired } {
 }
 
 # Antennas
+if { $::env(CFP_SRAM_PAIR_LAST) ne "" } {
+  cfp_sram_pairs_release
+}
 # The SRAM view gives each input pin a gate area, so the nets into the
 # macros are repaired too. A ratio margin of 30% leaves room for the
 # detours that detailed routing adds.

@@ -173,6 +173,20 @@ proc cfp_sram_pairs_hold {} {
   return [llength $nets]
 }
 
+# Antenna repair connects diodes to these nets, which a dont_touch net
+# refuses (ODB-0373), so they are released before it.
+proc cfp_sram_pairs_release {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [regexp {^cfp_sram_pair[0-9]+_net_(a|b)$} [$net getName]] } {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  if { [llength $nets] > 0 } {
+    unset_dont_touch $nets
+  }
+}
+
 # The farthest driver of an SRAM input from its pin (um), after
 # legalisation, and how many lie further than a reach
 proc cfp_sram_pairs_report { reach } {
