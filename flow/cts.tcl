@@ -547,7 +547,8 @@ proc cfp_centre {iterm} {
 # fallback-27 clknet_3_0_0_u_lateral.stage3_clock, a level-3 net behind a
 # clock gate, drove seven u_lateral registers over 462 um of guides from
 # one clkbuf_16, and its six far pins were the sign-off's worst clock pins
-# (167.39 ps at tt against 150).
+# (167.39 ps at tt against 150). Such a net also holds a dummy load of
+# the tree builder, which counts as no load here.
 proc cfp_sinks_only {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -556,7 +557,13 @@ proc cfp_sinks_only {net} {
     }
     set cell [[[$iterm getInst] getMaster] getName]
     if { [string match *lclkp* $cell] || [regexp {__(clk)?(buf|inv|dlybuf4s[0-9]+)_[0-9]+$} $cell] } {
-      return 0
+      # The tree builder's dummy loads (clkload*) are inverters whose
+      # output drives nothing: they pass no clock on.
+      set output [[$iterm getInst] getFirstOutput]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        return 0
+      }
+      continue
     }
     incr loads
   }
