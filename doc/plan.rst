@@ -209,11 +209,12 @@ its own corner. The view measures slew from 10 to 90% and the cells from 20
 to 80%, and the timer reads an SRAM pin's slew in the view's measure, 4/3 of
 the driving cell's figure. No approved buffer meets the limit so read, even
 beside the macro. A clkinv_8 on the macro's edge does, when a strong stage
-beside it drives it (a bufinv_8, or a clkinv_8 on a clock pin). The ECO
-stage can put such an inverter pair in front of every SRAM input over the
-limit, but on a routed block the pairs left detailed routing with hundreds
-of violations at the macro pin edges (probe SE1), so that repair is off and
-the limit is not met on the final layout. The project's own check in ``make signoff`` measures
+beside it drives it (a bufinv_8, or a clkinv_8 on a clock pin). The tree
+step therefore gives every SRAM input such an inverter pair of its own,
+the clkinv_8 against the macro's halo in front of the pin, and a tied pin
+a conb_1 of its own there. Their nets stay out of every later repair, and
+the block's own detailed route reaches them; the ECO keeps them out of
+its timing repair as well. The project's own check in ``make signoff`` measures
 every SRAM input pin of the final layout on extracted parasitics at the slow
 corner, in both modes, and fails above 0.06 ns. The sign-off itself judges
 these pins against the SDC's 1.0 ns.

@@ -449,7 +449,6 @@ if { $left == 0 && [llength $clock_work] == 0 && [worst_slack -max] >= 0.0 && [w
   utl::info FLW 972 "eco.tcl: round $round leaves the routed block as it is"
   exit 0
 }
-repair_design_helper
 
 # The repair sizes a driver and buffers along the pins' Steiner tree, so a
 # net that global routing took the long way round keeps its slew when its
@@ -532,6 +531,27 @@ proc cfp_eco_violating_drivers { sram_nets } {
   }
   return $drivers
 }
+# A net whose driver is already the drive buffer is judged before the
+# repair too, on the extracted parasitics: the repair estimates each net
+# that it visits again from the placement, which on fallback-29's rounds
+# 2 to 5 took the output port hrdata[5] (a buf_8 in the spine, 968 um
+# from its west-edge pin, 1.495 ns at ss routed round the SRAM columns)
+# under the limit, so that it was never split and stayed over in every
+# round.
+proc cfp_eco_drive_buffer_nets { drivers } {
+  set kept [dict create]
+  dict for {net_name item} $drivers {
+    lassign $item driver name
+    if { [get_property [get_cells -of_objects $driver] ref_name] eq $::env(CFP_ECO_DRIVE_BUFFER) } {
+      dict set kept $net_name $item
+    }
+  }
+  return $kept
+}
+set extracted_drive_nets [cfp_eco_drive_buffer_nets [cfp_eco_violating_drivers $sram_nets]]
+utl::info FLW 989 "eco.tcl: [dict size $extracted_drive_nets] nets driven by a $::env(CFP_ECO_DRIVE_BUFFER) over a limit on the extracted parasitics"
+repair_design_helper
+
 set drive_count 0
 set block_dbu [$block getDbUnitsPerMicron]
 # A driver that is itself of that cell (an output buffer, or an earlier
@@ -539,7 +559,13 @@ set block_dbu [$block getDbUnitsPerMicron]
 # pin over the limit, in front of the loads beyond that point's side of
 # the net: for a two-pin net, or a port, the pin over the limit itself.
 set net_splits {}
-dict for {net_name item} [cfp_eco_violating_drivers $sram_nets] {
+set violating [cfp_eco_violating_drivers $sram_nets]
+dict for {net_name item} $extracted_drive_nets {
+  if { ![dict exists $violating $net_name] && [get_nets -quiet $net_name] ne "" } {
+    dict set violating $net_name $item
+  }
+}
+dict for {net_name item} $violating {
   lassign $item driver name
   set iterm [sta::sta_to_db_pin $driver]
   lassign [cfp_iterm_point $iterm] xs ys
