@@ -521,7 +521,16 @@ proc cfp_eco_violating_drivers { sram_nets } {
     } elseif { [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [get_property [get_cells -of_objects $driver] ref_name]] } {
       continue
     }
-    dict set drivers [get_full_name $net] [list $driver $name]
+    # The pin over the limit that the split below aims at is a load: the
+    # driver's own output, listed on the same net, does not replace it
+    # (fallback-29: hrdata[5] was listed, then output290/X, and the net
+    # was passed over as one whose pin over the limit is an output).
+    set key [get_full_name $net]
+    if { [dict exists $drivers $key] && [get_ports -quiet $name] eq ""
+         && [get_property [get_pins $name] direction] eq "output" } {
+      continue
+    }
+    dict set drivers $key [list $driver $name]
   }
   foreach item [cfp_sram_outputs_over $::env(CFP_ECO_MARGIN)] {
     lassign $item name net worst pin
@@ -532,12 +541,10 @@ proc cfp_eco_violating_drivers { sram_nets } {
   return $drivers
 }
 # A net whose driver is already the drive buffer is judged before the
-# repair too, on the extracted parasitics: the repair estimates each net
-# that it visits again from the placement, which on fallback-29's rounds
-# 2 to 5 took the output port hrdata[5] (a buf_8 in the spine, 968 um
-# from its west-edge pin, 1.495 ns at ss routed round the SRAM columns)
-# under the limit, so that it was never split and stayed over in every
-# round.
+# repair too, on the extracted parasitics, since the repair estimates each
+# net that it visits again from the placement (fallback-29's output port
+# hrdata[5]: a buf_8 in the spine, 968 um from its west-edge pin, 1.495
+# ns at ss routed round the SRAM columns, left over in rounds 2 to 5).
 proc cfp_eco_drive_buffer_nets { drivers } {
   set kept [dict create]
   dict for {net_name item} $drivers {
