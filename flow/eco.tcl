@@ -910,8 +910,39 @@ if { [dict size $touched] > 0 } {
 }
 # Rerouted nets can break the antenna rule again: repair and route again,
 # at most CFP_ECO_ANTENNA_ROUNDS times.
+# The antenna repair places its diodes without the conb_1 padding, and
+# fallback-30's first round ended with DPL-0011 at the final placement
+# check (a tie cell's padding taken by a diode, u_core_reset.stage[0]
+# $_DFF_PN0__33). The new diodes are legalised with every other cell
+# locked before they are routed.
+proc cfp_eco_place_diodes { known } {
+  set locked {}
+  set diodes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    if { ![dict exists $known [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER" } {
+      incr diodes
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 995 "eco.tcl: $diodes new antenna cells legalised"
+}
 for { set round 0 } { $round < $::env(CFP_ECO_ANTENNA_ROUNDS) && [check_antennas] } { incr round } {
+  set known [dict create]
+  foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
+  }
   repair_antennas -allow_congestion
+  cfp_eco_place_diodes $known
   cfp_eco_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas.log
