@@ -100,4 +100,4 @@ H27,spine,stopped,,,,,,,,,,"make synth to route NUM_CORES=7 of the persistence a
 fallback-27a,spine,stopped (clock tree),0.058,0.000,3.454,-1.895,0.097,,,438205,57749,"first attempt of fallback-27 (commit 00df8c2, NUM_CORES=7): the tree step stopped with FLW-0944 (an upper tree buffer moved inside u_prefetch.u_ram_high, over 20 grid cells from a free one); restarted from the tree at cc1aab6, where hold read -1.895 ns at ff (-4.804 at ss) after 794 hold buffers on the new status synchronizer's first stage, which the SDC did not yet list among the crossing first stages; stopped and run again from synthesis at fa7b2d1"
 fallback-27,spine,"final (GDS, full sign-off)",0.004,0.000,3.569,0.023,-0.027,62,0,451419,60855,"signoff lock, make clean-flow, make synth to route NUM_CORES=10 in a fresh clone of fa7b2d1, then make eco, final, views and rebuilt-views NUM_CORES=10 at 769c496 (ECO defaults only: SRAM input repair off); global route 62 after repair, detailed routing 0 violations; ECO rounds found 50, 52, 17 and 0 pins over at no margin; sign-off at 769c496: SIGNOFF FAIL with 26 passed, failed clocks (clock-pin slew 167.39 ps at tt on 6 of 4588 pins, clknet_3_0_0_u_lateral.stage3_clock), sdc (the SRAM's early cell_check derate 0.90 read as helping) and rebuilt (old views), goals open; setup +0.004 ns at ss, hold +0.023 ns at ff, port skew 0.282 ns, IR 0.61%, 165.6 mW; own checks: cells, scan, four_state, pins, views and latency pass, utilization, clocks (clk 0.191 ns at tt, 13 tree pins over) and sram_slew (439 of 472 over 0.06 ns, worst 0.566 ns) fail; sign-off run again on its database at 40dce29 with the views released from it: see runs fallback section 18"
 fallback-28,spine,ECO (stopped),-0.116,,,-0.086,,,,,,"make eco NUM_CORES=8 CFP_ECO_CLOCK_SLEW=0.25 CFP_ECO_CLOCK_SPLIT_SLEW=0.25 of commit 40dce29 on a copy of fallback-27's routed database after its ECO: round 1 split the three clock nets over 0.25 ns at ss (cfp_sram_feed_net4666 0.296 ns, cfp_tree_net5068 0.284 ns, clknet_3_0_0_u_lateral.stage3_clock 0.264 ns), and each later round found the new net of the lateral clock at 0.260 to 0.268 ns over 379 to 595 um of guides and split it again, while setup fell to -0.313 ns and hold to -0.086 ns; stopped in round 4 as not converging"
-fallback-29,spine,"final (GDS, full sign-off)",0.179,0.000,3.576,0.022,,83,0,465092,61473,"make cts groute route NUM_CORES=10 from fallback-27's placement (fa7b2d1), tree step at a535298 (SRAM inputs' own drivers: 432 inverter pairs, 40 tie cells), global route and route at 0349e8d, overflow 83 after repair, detailed routing 0 violations; make eco NUM_CORES=10 at 0349e8d stopped in round 5 (hrdata[5] left at 1.495 ns in rounds 2 to 5), run again at 2872f78/3df850b NUM_CORES=6 (round 4 split hrdata[5], round 5 found nothing); make final, views, release-views and rebuilt-views in its clone; sign-off at 3df850b (-j 6): SIGNOFF FAIL with 28 passed, clocks (port skew 0.543 ns at ss, clock-pin slew 170.85 ps at tt on clknet_3_0_0_u_lateral.stage3_clock) and record failed, goals open; own checks: sram_slew passes (0 of 472 over 0.06 ns, worst 0.0521 ns), utilization and clocks fail; see runs fallback section 19"
+fallback-29,spine,"final (GDS, full sign-off)",0.179,0.000,3.576,0.022,,83,0,465092,61473,"make cts groute route NUM_CORES=10 from fallback-27's placement (fa7b2d1), tree step at a535298 (SRAM inputs' own drivers: 432 inverter pairs, 40 tie cells), global route and route at 0349e8d, overflow 83 after repair, detailed routing 0 violations; make eco NUM_CORES=10 at 0349e8d stopped in round 5 (hrdata[5] left at 1.495 ns in rounds 2 to 5), run again at 2872f78/3df850b NUM_CORES=6 (round 4 split hrdata[5], round 5 found nothing); make final, views, release-views and rebuilt-views in its clone; sign-off at 3df850b (-j 6): SIGNOFF FAIL with 28 passed, clocks (port skew 0.543 ns at ss, clock-pin slew 170.85 ps at tt on clknet_3_0_0_u_lateral.stage3_clock) and record failed, goals open; again at 054d761 (-j 5, --record): SIGNOFF FAIL with 28 passed, clocks failed, goals open; own checks: sram_slew passes (0 of 472 over 0.06 ns, worst 0.0521 ns), utilization and clocks fail; see runs fallback section 19"
