@@ -442,7 +442,30 @@ if { $::env(CFP_ECO_CLOCK_SLEW) ne "" } {
 set left [cfp_eco_left]
 utl::info FLW 971 [format "eco.tcl: round %d finds %d slew and capacitance pins over at no margin, %d clock nets to size or split, setup %.3f ns, hold %.3f ns" \
   $round $left [llength $clock_work] [worst_slack -max] [worst_slack -min]]
-if { $left == 0 && [llength $clock_work] == 0 && [worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 } {
+# Nets that the last round's antenna rounds left over the rule keep the
+# stage going: fallback-30's ECO ended with cross_net438 at a met1 side
+# ratio of 629 against 400 after twelve diodes, its long met1 run in the
+# south channel. Such a net loses its wires in this round and is routed
+# again, and the antenna rounds below follow.
+proc cfp_eco_antenna_nets { file } {
+  check_antennas -report_file $file
+  set nets {}
+  set net ""
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^Net:\s+(\S+)} $line match name] } {
+      set net $name
+    } elseif { $net ne "" && [string match "*VIOLATED*" $line] && [lsearch -exact $nets $net] < 0 } {
+      lappend nets $net
+    }
+  }
+  close $stream
+  return $nets
+}
+set antenna_nets [cfp_eco_antenna_nets $::env(REPORTS_DIR)/eco_${round}_antennas_before.log]
+utl::info FLW 996 "eco.tcl: [llength $antenna_nets] nets over the antenna rule before the round"
+if { $left == 0 && [llength $clock_work] == 0 && [worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0
+     && [llength $antenna_nets] == 0 } {
   set done [open $::env(CFP_ECO_DONE) w]
   puts $done "round $round: nothing left"
   close $done
@@ -852,6 +875,12 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $antenna_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
