@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 CHECK_LOGS = python3 flow/check_logs.py $(LOGS) $(REPORTS)
 
-.PHONY: lib synth floorplan place groute cts route eco final groute-probe picture routed-picture \
+.PHONY: lib synth floorplan place groute cts route eco eco-names final groute-probe picture routed-picture \
         check-cells check-floorplan early ci clean-flow signoff
 
 # ---------------------------------------------------------------------------
@@ -110,6 +110,14 @@ eco:
 	  echo "eco: $(CFP_ECO_ROUNDS) rounds run, repair still left at the last one"; \
 	fi; \
 	$(CHECK_LOGS) eco
+
+# fallback-30's routed block takes the status synchronizer's new names
+# (flow/eco_names.tcl). A block routed from the current RTL has them already,
+# so make signoff leaves this out.
+eco-names:
+	ODB=$(RESULTS)/5_route.odb SDC=$(RESULTS)/5_route.sdc \
+	  openroad -no_init -no_splash -exit flow/eco_names.tcl > $(LOGS)/5_5_eco_names.log 2>&1
+	$(CHECK_LOGS) eco-names
 
 final:
 	$(ORFS) do-final do-gds

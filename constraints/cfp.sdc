@@ -191,13 +191,13 @@ set_false_path -hold -from [get_ports rst_n]
 # ---------------------------------------------------------------------------
 # clk and hclk crossings
 # ---------------------------------------------------------------------------
-set first_stages [get_pins {*_sync?meta*/D *snapshot_meta*/D}]
+set first_stages [get_pins {*_sync?meta*/D}]
 set committed    [get_pins {*commit_data*/CLK}]
 set snapshot     [get_pins {*status_data*/CLK *status_fresh*/CLK}]
 
-# The first stage of each two-flop synchronizer (cfp_sync, and the status
-# request's reset-free pair in cfp_config_sync) samples the other clock. Its wire is bounded to one core period, less than the two cycles
-# that the synchronizer takes.
+# The first stage of each two-flop synchronizer (cfp_sync) samples the
+# other clock. Its wire is bounded to one core period, less than the two
+# cycles that the synchronizer takes.
 set_max_delay 12.5 -ignore_clock_latency -to $first_stages
 # The first stages sample an unrelated clock, so they have no hold check.
 set_false_path -hold -to $first_stages

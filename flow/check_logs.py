@@ -22,6 +22,7 @@ STAGE_LOGS = {
     "groute": ["5_1_*.log"],
     "route": ["5_2_*.log", "5_3_*.log"],
     "eco": ["5_4_*.log"],
+    "eco-names": ["5_5_*.log"],
     "final": ["6_*.log"],
     "probe": ["probe.log"],
 }

@@ -41,6 +41,15 @@ module cfp_config_sync
     .q     (load_request)
   );
 
+  // The status request's synchronizer has no reset, so the status handshake
+  // goes on through a core reset.
+  cfp_sync #(.WIDTH(1), .RESET(1'b0)) u_status_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (status_request),
+    .q     (snapshot_request)
+  );
+
   cfp_sync #(.WIDTH(3)) u_register_sync (
     .clk   (hclk),
     .rst_n (hrst_n),
@@ -142,15 +151,9 @@ module cfp_config_sync
   // never withdrawn while the register side may be taking the data. The
   // register side holds its request low during hresetn and the settle time,
   // which flushes these flops after power-up.
-  logic snapshot_meta;
   logic capture;
   logic fresh;
   logic snapshot_clock;
-
-  always_ff @(posedge clk) begin
-    snapshot_meta    <= status_request;
-    snapshot_request <= snapshot_meta;
-  end
 
   assign capture = snapshot_request && !snapshot_ack;
 

@@ -120,7 +120,7 @@ reason = "test_mode bypasses the reset synchronizer, so rst_n reaches the core f
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.commit_request", "u_regs.status_request"]
-reason = "Four-phase requests from the register file into the core, each through a two-flop synchronizer: cfp_sync for the commit request, and for the status request a pair without reset in cfp_config_sync, so that the status handshake goes on through a core reset."
+reason = "Four-phase requests from the register file into the core, each through the two-flop synchronizer cfp_sync. The status request's synchronizer is built without reset, so that the status handshake goes on through a core reset."
 
 [[crossing]]
 scheme = "synchroniser"
