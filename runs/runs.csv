@@ -101,3 +101,5 @@ fallback-27a,spine,stopped (clock tree),0.058,0.000,3.454,-1.895,0.097,,,438205,
 fallback-27,spine,"final (GDS, full sign-off)",0.004,0.000,3.569,0.023,-0.027,62,0,451419,60855,"signoff lock, make clean-flow, make synth to route NUM_CORES=10 in a fresh clone of fa7b2d1, then make eco, final, views and rebuilt-views NUM_CORES=10 at 769c496 (ECO defaults only: SRAM input repair off); global route 62 after repair, detailed routing 0 violations; ECO rounds found 50, 52, 17 and 0 pins over at no margin; sign-off at 769c496: SIGNOFF FAIL with 26 passed, failed clocks (clock-pin slew 167.39 ps at tt on 6 of 4588 pins, clknet_3_0_0_u_lateral.stage3_clock), sdc (the SRAM's early cell_check derate 0.90 read as helping) and rebuilt (old views), goals open; setup +0.004 ns at ss, hold +0.023 ns at ff, port skew 0.282 ns, IR 0.61%, 165.6 mW; own checks: cells, scan, four_state, pins, views and latency pass, utilization, clocks (clk 0.191 ns at tt, 13 tree pins over) and sram_slew (439 of 472 over 0.06 ns, worst 0.566 ns) fail; sign-off run again on its database at 40dce29 with the views released from it: see runs fallback section 18"
 fallback-28,spine,ECO (stopped),-0.116,,,-0.086,,,,,,"make eco NUM_CORES=8 CFP_ECO_CLOCK_SLEW=0.25 CFP_ECO_CLOCK_SPLIT_SLEW=0.25 of commit 40dce29 on a copy of fallback-27's routed database after its ECO: round 1 split the three clock nets over 0.25 ns at ss (cfp_sram_feed_net4666 0.296 ns, cfp_tree_net5068 0.284 ns, clknet_3_0_0_u_lateral.stage3_clock 0.264 ns), and each later round found the new net of the lateral clock at 0.260 to 0.268 ns over 379 to 595 um of guides and split it again, while setup fell to -0.313 ns and hold to -0.086 ns; stopped in round 4 as not converging"
 fallback-29,spine,"final (GDS, full sign-off)",0.179,0.000,3.576,0.022,,83,0,465092,61473,"make cts groute route NUM_CORES=10 from fallback-27's placement (fa7b2d1), tree step at a535298 (SRAM inputs' own drivers: 432 inverter pairs, 40 tie cells), global route and route at 0349e8d, overflow 83 after repair, detailed routing 0 violations; make eco NUM_CORES=10 at 0349e8d stopped in round 5 (hrdata[5] left at 1.495 ns in rounds 2 to 5), run again at 2872f78/3df850b NUM_CORES=6 (round 4 split hrdata[5], round 5 found nothing); make final, views, release-views and rebuilt-views in its clone; sign-off at 3df850b (-j 6): SIGNOFF FAIL with 28 passed, clocks (port skew 0.543 ns at ss, clock-pin slew 170.85 ps at tt on clknet_3_0_0_u_lateral.stage3_clock) and record failed, goals open; again at 054d761 (-j 5, --record): SIGNOFF FAIL with 28 passed, clocks failed, goals open; own checks: sram_slew passes (0 of 472 over 0.06 ns, worst 0.0521 ns), utilization and clocks fail; see runs fallback section 19"
+fallback-30a,spine,"final (GDS, full sign-off)",0.042,0.000,3.551,0.017,,64,0,465494,61467,"make cts groute NUM_CORES=4 and route NUM_CORES=8 at 2ca942e from fallback-27's placement (fa7b2d1): the tree step split upper clock nets that drive only sinks (486 sinks, 137 new leaf buffers), global route 64 after repair (setup -0.117 ns at ss on its estimate), detailed routing 0 violations; make eco NUM_CORES=8 at 3df850b stopped in round 1 (DPL-0011, a diode against the padding of tie cell u_core_reset.stage[0]$_DFF_PN0__33); again at 029f47f NUM_CORES=10, rounds found 68, 59, 45 and 0 pins over at no margin; make final, views, release-views and rebuilt-views at 054d761; sign-off at 054d761 (-j 10, --record): SIGNOFF FAIL with 27 passed, antenna (cross_net438 on met1 at _100281_/B, side ratio 629.21 against 400 with 12 diodes on it) and clocks (only the pending row's item, nothing failing under it: clock-pin slew 103.11 ps at tt, clk port skew 0.305 ns at ss) failed, goals open; own checks: utilization and clocks (0.160 ns of tree-pin slew at tt) fail, the rest pass; see runs fallback section 20"
+fallback-30,spine,"final (GDS, full sign-off)",0.042,0.000,3.551,0.017,,64,0,465546,61478,"fallback-30a's routed block after make eco NUM_CORES=10 at 68fa783 (rounds 1 to 3 each rerouted cross_net438 and added a diode, still over; round 4's new route met the rule; round 5 found nothing), then make synth NUM_CORES=4, make eco-names, final, views, release-views and rebuilt-views at dda8a6d (the status synchronizer's two flops and net renamed, 50,283 cells at synthesis); sign-off at dda8a6d (-j 10, --record): SIGNOFF OPEN with 29 passed, goals open on the listed outline; setup +0.042 ns at ss, hold +0.017 ns at ff, clk port skew 0.305 ns at ss, clock-pin slew 103.11 ps at tt, IR 0.57%, 167.26 mW; own checks: cells, scan, four_state, sram_slew (0 of 472 over 0.06 ns, worst 0.0524 ns), pins, views and latency pass, utilization and clocks (0.160 ns tree-pin slew at tt at cfp_leaf4713/A, 3 of 7,989 pins over) fail; see runs fallback section 20"

@@ -7,69 +7,65 @@ autocorrelator, smooths them axially, laterally and across frames, and sends a
 converter at one pixel per 80 MHz cycle. It is built on sky130hd with the fab's
 approved cell list and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Cells and SRAMs of the final database of run fallback-29](runs/final_fallback29.png)
+![Cells and SRAMs of the final database of run fallback-30](runs/final_fallback30.png)
 
 **Status: not signed off; release 1.0 made.** The figures below come from
-run fallback-29 unless another run is named: `make cts`, `groute` and
-`route` with NUM_CORES=10 from fallback-27's placement (commit fa7b2d1),
-the tree step at commit a535298 and global routing on at 0349e8d, then
-`make eco` (its rounds at 0349e8d and, after a stop, at 2872f78 and
-3df850b), `final`, `views`, `release-views` and `rebuilt-views` (runs
-fallback, section 19), with its sign-off run at commit 054d761 on its
-database and with its views released (`--record`). From the tree step on,
-every SRAM input has a driver of its own at the macro's edge, so the own
-SRAM input slew check passes on the final layout (0 of 472 pins over 0.06
-ns at ss, worst 0.0521 ns). The sign-off passes routing (0 violations),
-DRC, LVS, antennas, setup and hold in both modes at every corner (+0.179
-ns at ss, +0.022 ns at ff), electrical, IR drop (0.55%), sdc, rebuilt,
-the bench, coverage and mutants, and fails clocks: the port skew of
-`clk` at ss (0.543 ns against 0.5, u_corr_slice.spare[16]) and the
-clock-pin slew at tt (170.85 ps against 150 on one clkbuf_16 net of
-seven u_lateral registers); goals stays open on the outline. The
-project's own checks on that layout pass cells, scan, four-state, SRAM
-input slew, pins, views and latency, and fail utilization (the outline)
-and the clock report (the same port skew, and 0.181 ns of tree-pin slew
-at tt). The tree step's split of such clock nets by place was mended
-after fallback-29 (its dummy load hid the lateral net); run fallback-30
-lays the block out with it. No arrangement of the macros routed at the
-specified 45% outline, so the block stands on the fallback outline of the
-plan's floorplan section (the spine at 25% utilization, die 2323.46 x
-1610.24 um). Run fallback-27 (commit 769c496) passed the clock checks of
-the sign-off except the slew (167.39 ps) but missed the SRAM input slew
-(439 of 472 pins over). The release run, fallback-19 (commit 64f87aa),
-ended with only goals failed (runs/release.rst).
+run fallback-30 unless another run is named (runs fallback, section 20).
+It started from fallback-27's placement (commit fa7b2d1), with `make cts`,
+`groute` and `route` at commit 2ca942e, then `make eco` (its rounds at
+029f47f, and again at 68fa783 for one antenna net). At commit dda8a6d
+followed `make synth`, `make eco-names` (the status request's flops and
+net renamed to what synthesis of the current RTL gives, flow/eco_names.tcl),
+`final`, `views`, `release-views` and `rebuilt-views`, and the sign-off
+with `--record`. The sign-off ends SIGNOFF OPEN: 29 checks pass, among them
+routing, DRC, LVS, antennas, setup and hold in both modes at every corner
+(+0.042 ns at ss, +0.017 ns at ff), clocks (port skew 0.305 ns at ss,
+clock-pin slew 103.11 ps at tt), electrical, IR drop (0.57%), equiv, rtl,
+crossings, rebuilt, the bench, coverage and mutants. Only goals is open,
+on the outline listed in signoff/pending. The project's own checks on that
+layout pass cells, scan, four-state, SRAM input slew (0 of 472 pins over
+0.06 ns at ss, worst 0.0524 ns), pins, views and latency, and fail
+utilization (the outline) and the clock report (0.160 ns of slew at tt on
+the three pins of one tree net, against 0.150 ns). No arrangement of the
+macros routed at the specified 45% outline, so the block stands on the
+fallback outline of the plan's floorplan section (the spine at 25%
+utilization, die 2323.46 x 1610.24 um). `make signoff` from a clean
+checkout synthesises the current RTL and lays it out anew, so it needs no
+name ECO; `make eco-names` serves only a block routed before commit
+dda8a6d. The release run, fallback-19 (commit 64f87aa), ended with only
+goals failed (runs/release.rst).
 
 ## Targets and results
 
-The figures come from run fallback-29 and its sign-off, unless another run
-is named. Runs are listed in `runs/runs.csv` and described in
-`runs/*.rst`, the fallback outline and its runs in `runs/fallback.rst`
-(fallback-29 and fallback-30 in section 19). The figures that sign-off
-records are in `runs/signoff.csv` (fallback-29's, written by the
-`--record` of its sign-off at 054d761).
+The figures come from run fallback-30 and its sign-off at commit dda8a6d,
+unless another run is named. Runs are listed in `runs/runs.csv` and
+described in `runs/*.rst`, the fallback outline and its runs in
+`runs/fallback.rst` (fallback-30 in section 20). The figures that sign-off
+records are in `runs/signoff.csv` (fallback-30's, written by the
+`--record` of its sign-off).
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-29 sign-off (bench, goals) | met |
-| Latency from the completing beat | at most 21 cycles | 21 for each of 10,240 pixels of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-29 own checks | met |
-| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func +0.179 ns at ss, +2.587 at tt, +3.576 at ff; shift +5.843 ns and more | fallback-29 sign-off (slack) | met |
-| Hold, also at ff | hold slack at least 0 | +0.022 ns at ff, +0.096 ns at tt, +0.337 ns at ss, in func and shift | fallback-29 sign-off (slack) | met |
-| Scan shift at 20 MHz | setup and hold at least 0 | met at every corner | fallback-29 sign-off | met |
-| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass; both timing models within the budgets (scripts/check_liberty.py) | fallback-29 sign-off, own checks (views) | met |
-| Cells | about 36,000 (estimate) | 50,565 at synthesis with K = 3, the supported K nearest the estimate; 61,473 placed in the final database (channel buffers, the tree, the SRAM inputs' own drivers, repair, ECO and antenna diodes) | fallback-29 sign-off (size, placement) | K set |
-| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-29 own checks (scripts/check_cells.py) | met |
-| Starting utilization | 45% | 25.08% (cells at synthesis over core less SRAMs) on the fallback outline; 74.93% final with the SRAMs (the sign-off's own figure 75.51%) | fallback-29 (scripts/utilization.tcl, sign-off) | missed (fallback) |
-| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-29 sign-off (goals) | missed (fallback) |
-| Static IR drop | 2% per rail | 0.55% (8.72 mV) on VPWR, 0.50% on VGND | fallback-29 sign-off (ir) | met |
-| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-29 own checks (scripts/check_pins.py) | met |
-| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes | fallback-29 own checks (tests/scan, tests/four_state) | met |
-| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | port skew 0.543 ns at ss for clk (u_corr_slice.spare[16]; 0.311 at tt), 0.073 ns for hclk; clock-pin slew at tt 170.85 ps (6 of 4,588 pins over 150, clknet_3_0_0_u_lateral.stage3_clock); own clock report 0.531 ns skew at ss and 0.181 ns tree-pin slew at tt for clk, hclk passes. fallback-27: port skew 0.282 ns, 167.39 ps | fallback-29 sign-off (clocks), own checks (scripts/clock_report.tcl) | missed on fallback-29 |
-| SRAM input slew (plan section 4) | 0.06 ns at ss on the final layout | 0 of 472 pins over in both modes, worst 0.0521 ns (u_prefetch.u_ram_low.u_macro/addr1[2]) | fallback-29 own checks (scripts/sram_slew.tcl) | met |
-| Routing, DRC, LVS, antennas | clean | global-route overflow 83 after repair on the guides; 0 router violations, 0 DRC markers with the kit's deck, LVS clean and no antenna net | fallback-29 sign-off | met |
-| Electrical | slew 1.0 ns, Liberty capacitance | no pin over the slew, capacitance or fanout limit at any corner (SRAM outputs judged by net capacitance in the ECO) | fallback-29 sign-off (electrical) | met |
-| Sign-off in both modes at both corners | SIGNOFF PASS | fallback-29 at 054d761: SIGNOFF FAIL with 28 checks passed, clocks failed (port skew and slew), goals open; fallback-27 at 40dce29: SIGNOFF OPEN (clocks slew and goals open on listed misses); release run (flow of fallback-17): SIGNOFF FAIL with only goals failed | fallback-29, fallback-27, fallback-19 (release) | open (clocks, outline) |
-| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches | fallback-29 sign-off (mutants, coverage) | met |
-| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-29; abstract and both Liberty files of fallback-29 in views/, passing the own view checks and rebuilt; release 1.0 holds fallback-17's (commit 64f87aa) | fallback-29, fallback-19 | released (1.0), not signed off |
+| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-30 sign-off (bench, goals) | met |
+| Latency from the completing beat | at most 21 cycles | 21 for each of 10,240 pixels of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-30 own checks | met |
+| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func +0.042 ns at ss, +2.532 at tt, +3.551 at ff; shift +5.863 ns and more | fallback-30 sign-off (slack) | met |
+| Hold, also at ff | hold slack at least 0 | +0.017 ns at ff, +0.076 ns at tt, +0.297 ns at ss, in func and shift | fallback-30 sign-off (slack) | met |
+| Scan shift at 20 MHz | setup and hold at least 0 | met at every corner | fallback-30 sign-off | met |
+| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass; both timing models within the budgets (scripts/check_liberty.py) | fallback-30 sign-off, own checks (views) | met |
+| Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 61,478 placed in the final database (channel buffers, the tree, the SRAM inputs' own drivers, repair, ECO and antenna diodes) | fallback-30 sign-off (size, placement) | K set |
+| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-30 own checks (scripts/check_cells.py) | met |
+| Starting utilization | 45% | 25.03% (cells at synthesis over core less SRAMs) on the fallback outline; 74.94% final with the SRAMs (the sign-off's own figure 75.53%) | fallback-30 (scripts/utilization.tcl, sign-off) | missed (fallback) |
+| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-30 sign-off (goals) | missed (fallback) |
+| Static IR drop | 2% per rail | 0.57% (9.11 mV) on VPWR, 0.48% on VGND | fallback-30 sign-off (ir) | met |
+| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-30 own checks (scripts/check_pins.py) | met |
+| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes; no chain ends on a synchronizer's first stage | fallback-30 own checks (tests/scan, tests/four_state), sign-off (crossings) | met |
+| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | port skew 0.305 ns at ss for clk, 0.051 ns for hclk; clock-pin slew at tt 103.11 ps (0 of 4,588 pins over); own clock report: clk skew 0.295 ns at ss, tree-pin slew at tt 0.160 ns on the 3 pins of cfp_tree_net4884 (7,989 tree pins), hclk passes | fallback-30 sign-off (clocks), own checks (scripts/clock_report.tcl) | sign-off met; own tree-pin slew missed |
+| SRAM input slew (plan section 4) | 0.06 ns at ss on the final layout | 0 of 472 pins over in both modes, worst 0.0524 ns (u_prefetch.u_ram_low.u_macro/addr1[2]) | fallback-30 own checks (scripts/sram_slew.tcl) | met |
+| Routing, DRC, LVS, antennas | clean | global-route overflow 64 after repair on the guides; 0 router violations, 0 DRC markers with the kit's deck, LVS clean and no antenna net | fallback-30 sign-off | met |
+| Electrical | slew 1.0 ns, Liberty capacitance | no pin over the slew, capacitance or fanout limit at any corner (SRAM outputs judged by net capacitance in the ECO) | fallback-30 sign-off (electrical) | met |
+| Sign-off in both modes at both corners | SIGNOFF PASS | fallback-30 at dda8a6d: SIGNOFF OPEN with 29 checks passed, goals open on the listed outline; fallback-29 at 054d761: SIGNOFF FAIL (clocks); release run (flow of fallback-17): SIGNOFF FAIL with only goals failed | fallback-30, fallback-29, fallback-19 (release) | open (outline) |
+| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches | fallback-30 sign-off (mutants, coverage) | met |
+| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-30; abstract and both Liberty files of fallback-30 in views/, passing the own view checks and rebuilt; release 1.0 holds fallback-17's (commit 64f87aa) | fallback-30, fallback-19 | released (1.0), not signed off |
 
 ## Open work
 
@@ -78,12 +74,10 @@ records are in `runs/signoff.csv` (fallback-29's, written by the
   overflows at 30% (probe sb30w, 6,706; probe util30-c, 11,256 after
   repair) and routes at 25%, so the block stands on 25% and both the
   outline goal and the starting utilization are listed as missed.
-* Clock skew and slew on fallback-29. Its tree step split the upper clock
-  nets that drive only sinks by place, but the tree builder's dummy load
-  on the lateral net hid it, which commit 2ca942e mends (fallback-30).
-  fallback-29's port skew at ss (0.543 ns, fallback-27 0.282 ns) and the
-  own clock report's tree-pin slew at tt (0.181 ns on new leaf buffers'
-  feed nets that routing took round the spine) are open.
+* The own clock report's tree-pin slew at tt on fallback-30: one clkbuf_16
+  net of the upper tree (cfp_tree_net4884) runs about 640 um to a single
+  leaf buffer and reads 0.160 ns at tt against 0.150 ns. The sign-off's
+  clock checks, which judge the register clock pins, pass.
 * The ECO's global route still takes some changed nets the long way round
   full spots of the spine; the ECO's rounds go on until none is left over
   a limit, with a buffer halfway along such a net, but the wire stays
@@ -103,6 +97,7 @@ records are in `runs/signoff.csv` (fallback-29's, written by the
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants sign-off groups, model tests, case-file check, flow through the clock tree, approved-cell and floorplan checks, own check tests (each seen failing on a broken input), early sign-off on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `final` | flow stages in `build/flow` (each restarts from its own first step) |
+| `make eco-names` | renames the status synchronizer's flops on a block routed before commit dda8a6d (run at dda8a6d on fallback-30; not part of `make signoff` or CI) |
 | `make views` | hand-off views of the final database in `build/flow/handoff`: GDS, abstract LEF, Liberty and SPEF at the slow and fast corners (one session each), netlist, SDC, pin file and the approved-cell script |
 | `make check-views` | the abstract against the database and the pin file, both timing models against the port budgets of the SDC |
 | `make release-views RELEASE_RUN=NAME` | copies a run's abstract and timing models into `views/` under a header naming the run |
@@ -132,6 +127,6 @@ Verilator, Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`.
 | `flow/`, `floorplan/` | ORFS settings, hooks, strip assignment, pin file |
 | `scripts/` | approved-cell derivation and checks, SRAM run-time views, floorplan, clock, pin, view, utilization and latency checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | abstract and timing models of run fallback-29 (release 1.0: fallback-17's) |
+| `views/` | abstract and timing models of run fallback-30 (release 1.0: fallback-17's) |
 | `doc/` | specification, interface, floorplan, cell list, integration notes, design review |
 | `runs/` | run table, run records, pictures |
