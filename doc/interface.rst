@@ -441,7 +441,7 @@ Unlisted bits read 0. A reserved register reads 0 and ignores writes.
 ---------------------------------
 
 A write to COMMIT when no commit is pending copies the staging set to the
-committed set on the same ``hclk`` edge and sets COMMIT_PENDING. The
+committed set on the next ``hclk`` edge and sets COMMIT_PENDING. The
 committed set is then frozen until the core has acknowledged the load and the
 four-phase handshake has returned to idle, which clears COMMIT_PENDING.
 
@@ -461,12 +461,16 @@ four-phase handshake has returned to idle, which clears COMMIT_PENDING.
 
 Status returns by a second four-phase handshake that the register file
 repeats continuously, also while the core is in reset. Each snapshot carries
-FRAME_COUNT, the two error counts, CORE_READY and LOCKED. The age of the
+FRAME_COUNT, the two error counts, CORE_READY and LOCKED. The core
+acknowledges a snapshot 5 ``clk`` cycles after its capture, and captures it
+again instead if ``rst_n``, through a synchronizer, has fallen on the capture
+edge or on one of the four edges after it. A capture that a core reset's
+assertion has reached in part is therefore never returned. The age of the
 snapshot that a read returns, from its capture to the ``hclk`` edge that
-ends the read's address phase, is at most 11 ``hclk`` cycles plus 8 ``clk``
+ends the read's address phase, is at most 11 ``hclk`` cycles plus 12 ``clk``
 cycles. This allows one extra cycle for a late-resolving first stage at
 each of the five synchronizer passes between two snapshots. In simulation,
-where no stage resolves late, the bound is 8 ``hclk`` cycles plus 6 ``clk``
+where no stage resolves late, the bound is 8 ``hclk`` cycles plus 10 ``clk``
 cycles. After an AHB reset these fields read their reset values until the
 first snapshot arrives.
 
@@ -523,7 +527,9 @@ Both clocks run during a reset.
   with. When ``hresetn`` falls less than 10 ``clk`` cycles after ``rst_n``
   rises, the reload carries either the committed set or the defaults.
 * ``hresetn`` clears the request of the commit handshake at once. The
-  committed set is not cleared by the reset. Each side starts no handshake
+  committed set is not cleared by the reset. A commit whose copy or
+  request the assertion meets is dropped, and the core keeps the set that
+  it holds. Each side starts no handshake
   for 7 cycles of its own clock after its synchronized reset ends, so that an
   acknowledge of a request cut off by the reset has time to arrive. The
   committed set is then loaded with the defaults on the first ``hclk`` edge

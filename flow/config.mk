@@ -223,12 +223,13 @@ export CFP_ECO_CLOCK_NETS ?= network
 # Clock drivers over CFP_ECO_CLOCK_SLEW (ns at ss) take the largest
 # approved size of their kind, and nets of the largest size over
 # CFP_ECO_CLOCK_SPLIT_SLEW get a CFP_ECO_CLOCK_BUFFER halfway along their
-# guides (flow/eco.tcl); CFP_ECO_CLOCK_SLEW empty for neither. Off: on
+# guides (flow/eco.tcl); CFP_ECO_CLOCK_SLEW empty for neither. On
 # fallback-20's routed block (probe PX20, 0.22 and 0.24 ns) the nets that
-# it changed came back on longer routes (a clkbuf_16 feed net from 0.28
-# to 0.35 ns at ss, a split one at 0.79 ns over 2,605 um of guides) and
-# the splits broke hold by 0.57 ns at ss.
-export CFP_ECO_CLOCK_SLEW       ?=
+# it changed came back on longer routes and the splits broke hold by
+# 0.57 ns at ss; on fallback-30's, whose tree step splits the upper nets
+# itself, 0.24 ns split the two nets over it and later rounds mended hold
+# (fallback-31).
+export CFP_ECO_CLOCK_SLEW       ?= 0.24
 export CFP_ECO_CLOCK_SPLIT_SLEW ?= 0.24
 export CFP_ECO_CLOCK_BUFFER     ?= sky130_fd_sc_hd__clkbuf_16
 # SRAM inputs (flow/eco.tcl): every SRAM input has a driver of its own

@@ -248,10 +248,13 @@ module cfp_ahb_regs #(
   logic    queued_next;
   logic    load_defaults;
   logic    load_staging;
+  logic    copy;
+  logic    copy_defaults;
+  logic    request_due;
   logic    committed_clock;
 
   assign commit_write   = write_now && (write_offset == REG_COMMIT) && hwdata[0];
-  assign handshake_idle = !commit_request && !commit_ack;
+  assign handshake_idle = !commit_request && !commit_ack && !copy && !request_due;
 
   // in_flight marks a handshake that carries a commit rather than a reload.
   always_comb begin
@@ -275,6 +278,10 @@ module cfp_ahb_regs #(
       request_next = 1'b0;
     end
 
+    if (request_due) begin
+      request_next = 1'b1;
+    end
+
     if (handshake_idle && defaults_due) begin
       if (settled) begin
         load_defaults = 1'b1;
@@ -286,7 +293,6 @@ module cfp_ahb_regs #(
         pending_next   = 1'b0;
       end else if (pending_next) begin
         load_staging   = 1'b1;
-        request_next   = 1'b1;
         in_flight_next = 1'b1;
         if (in_flight) begin
           queued_next = 1'b0;
@@ -297,6 +303,11 @@ module cfp_ahb_regs #(
     end
   end
 
+  // The committed set is copied on the edge after the decision, from one
+  // flop, and a commit's request rises on the edge after the copy. An
+  // hresetn whose assertion meets either edge clears the flop or the
+  // request before the next edge, so a set copied from partly reset flops
+  // never reaches the core, and the defaults replace it.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       commit_request <= 1'b0;
@@ -304,25 +315,31 @@ module cfp_ahb_regs #(
       in_flight      <= 1'b0;
       pending        <= 1'b0;
       queued         <= 1'b0;
+      copy           <= 1'b0;
+      copy_defaults  <= 1'b0;
+      request_due    <= 1'b0;
     end else begin
       commit_request <= request_next;
       defaults_due   <= defaults_next;
       in_flight      <= in_flight_next;
       pending        <= pending_next;
       queued         <= queued_next;
+      copy           <= load_defaults || load_staging;
+      copy_defaults  <= load_defaults;
+      request_due    <= copy && !copy_defaults;
     end
   end
 
   // Committed set, never reset: it changes only while the handshake is idle.
   cfp_clock_gate u_committed_gate (
     .clk         (hclk),
-    .enable      (load_defaults || load_staging),
+    .enable      (copy),
     .test_enable (cg_test),
     .gclk        (committed_clock)
   );
 
   always_ff @(posedge committed_clock) begin
-    commit_data <= load_defaults ? DEFAULTS : staging;
+    commit_data <= copy_defaults ? DEFAULTS : staging;
   end
 
   // ---------------------------------------------------------------------

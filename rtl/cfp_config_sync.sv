@@ -17,6 +17,7 @@ module cfp_config_sync
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        raw_rst_n,
   input  logic        cg_test,
   input  logic        cg_scan,
   input  logic        load_allowed,
@@ -151,14 +152,41 @@ module cfp_config_sync
   // never withdrawn while the register side may be taking the data. The
   // register side holds its request low during hresetn and the settle time,
   // which flushes these flops after power-up.
-  logic capture;
-  logic fresh;
-  logic snapshot_clock;
+  logic       capture;
+  logic       fresh;
+  logic       snapshot_clock;
+  logic       running;
+  logic       running_last;
+  logic       reset_began;
+  logic       checking;
+  logic [2:0] check_count;
+  logic       check_end;
+  logic       retake;
+  logic       check_failed;
 
-  assign capture = snapshot_request && !snapshot_ack;
+  // The assertion of a core reset reaches the counts, the mark and their
+  // clear-to-output paths over up to one clk period, so a capture near it
+  // can hold a mix of old and reset values. Each capture is therefore held
+  // back for five cycles, and taken again if the synchronized raw reset fell
+  // on the capture edge or in the four edges after it.
+  cfp_sync #(.WIDTH(1), .RESET(1'b0)) u_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (raw_rst_n),
+    .q     (running)
+  );
+
+  assign reset_began  = running_last && !running;
+  assign check_end    = checking && (check_count == 3'd4);
+  assign check_failed = retake || reset_began;
+  assign capture      = snapshot_request && !snapshot_ack && (!checking || (check_end && check_failed));
 
   always_ff @(posedge clk) begin
-    snapshot_ack <= snapshot_request && (snapshot_ack || capture);
+    running_last <= running;
+    checking     <= snapshot_request && !snapshot_ack && (capture || (checking && !check_end));
+    check_count  <= capture ? 3'd0 : check_count + 3'd1;
+    retake       <= !capture && (retake || reset_began);
+    snapshot_ack <= snapshot_request && (snapshot_ack || (check_end && !check_failed));
   end
 
   // Snapshots taken in a core reset and the first one after it are marked.

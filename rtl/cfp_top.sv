@@ -139,6 +139,7 @@ module cfp_top
     .status_fresh    (status_fresh),
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .raw_rst_n       (rst_n),
     .cg_test         (cg_test),
     .cg_scan         (cg_scan),
     .load_allowed    (load_allowed),

@@ -2179,7 +2179,7 @@ module cfp_tb;
 
   // Snapshot age bound with no late synchronizer resolution
   localparam int SNAPSHOT_HCLK = 8;
-  localparam int SNAPSHOT_CLK  = 6;
+  localparam int SNAPSHOT_CLK  = 10;
   localparam int STATUS_RESET  = 40;
   localparam int STATUS_READS  = 24;
   localparam int STATUS_FRAMES = 17;
