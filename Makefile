@@ -287,6 +287,7 @@ ci:
 	signoff lock
 	signoff run signoff/cfp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	python3 -m pytest -q model
+	bash tests/reset_skew/run.sh
 	python3 tests/gen_cases.py --check
 	$(MAKE) clean-flow
 	$(MAKE) synth

@@ -160,6 +160,38 @@ committed set within 9 cycles. The rest of the block's state is not kept in
 step, so it needs both resets after ``test_mode`` has been 1 (Huelva-CFP
 color-flow post-processor: interface, section 7).
 
+A reset asserts asynchronously and reaches its flops over up to one clock
+period, so a register without that reset which samples them on that edge
+can take some fields before the reset and some after it. The registers of
+this kind were listed from a synthesis of the RTL and judged by reading it.
+Only the status snapshot and the committed set could keep such a value
+past the reset, and both are built so that it never reaches a read or the
+core (interface, sections 6.3 and 7). The next table gives every group.
+
+.. table:: Registers that sample flops cleared by another reset
+
+   ==============================  ==============  ==================================================
+   Registers                       Clock, reset    After a capture on the assertion edge
+   ==============================  ==============  ==================================================
+   status snapshot                 clk, none       captured again when ``rst_n`` fell on the capture
+                                                   edge or one of the next four
+   committed set                   hclk, none      copied under one ``hrst_n`` flop an edge after the
+                                                   decision, with the request an edge later, so a
+                                                   partly reset copy is never requested
+   AHB data phase, ``hrdata``      hclk, hresetn   cleared no later than their sources and held for
+                                                   4 cycles
+   configuration bus words         clk, none       rewritten on every edge of the reset, and the
+                                                   valid bit is reset
+   stream slice words              clk, none       shown only while ``tvalid`` is low, and loaded
+                                                   again before it rises
+   SRAM inputs                     clk, none       one word may be written wrongly, but the pointers
+                                                   restart and no word is read before it is written
+                                                   again
+   pipeline words, tap and weight  clk, none       rewritten during the reset, since every gate is
+   copies                                          open, and used only under a valid bit that is
+                                                   reset or after the next frame start
+   ==============================  ==============  ==================================================
+
 4  Memories
 ===========
 

@@ -73,17 +73,6 @@ name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "The SRAM view limits address and mask slew to 0.04 ns, the top of its characterized range at tt, which no approved buffer meets at ss. The project's own limit is 0.06 ns at ss, which keeps a pin within 0.04 ns at tt (derived in the SDC). From the tree step on, every SRAM input has a driver of its own against the macro's halo (a clkinv_8 behind a bufinv_8 or a clkinv_8, or a tie cell), whose nets no later repair changes. The own check in make signoff (scripts/sram_slew.tcl) measures every SRAM input pin of the final layout on extracted parasitics at ss, in both modes, and fails above 0.06 ns. Sign-off holds the pins to the SDC's max transition."
 
 # ---------------------------------------------------------------------------
-# Benches
-# ---------------------------------------------------------------------------
-# Zero-delay simulation clears every flop at once, so this bench forces the
-# status mark or the counts over the capture edge that a core reset meets,
-# which reaches inside the design. It runs on the RTL alone.
-[[extra_bench]]
-top      = "cfp_reset_skew_tb"
-files    = ["tb/cfp_reset_skew_tb.sv"]
-plusargs = ["+test=skew"]
-
-# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -12,6 +12,8 @@ module cfp_reset_skew_tb;
   localparam logic [11:0] STATUS      = 12'h00C;
   localparam logic [11:0] ERROR       = 12'h010;
   localparam logic [11:0] ERROR_COUNT = 12'h018;
+  localparam logic [11:0] COMMIT      = 12'h008;
+  localparam logic [11:0] LAT_W0      = 12'h040;
   localparam logic [31:0] CORE_READY  = 32'h4;
   localparam int          POLLS       = 400;
 
@@ -260,6 +262,54 @@ module cfp_reset_skew_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // AHB reset across the committed set's copy
+  // ---------------------------------------------------------------------
+  // hresetn falls 2 ns before the edge that copies a commit. The force holds
+  // the copy's enable over that edge while the staging set is already reset,
+  // so the copy takes a set that was never committed. The core must load
+  // nothing until the next commit.
+  int loads;
+
+  always @(posedge clk) begin
+    if (dut.u_config.load) begin
+      loads++;
+    end
+  end
+
+  task automatic skewed_commit();
+    logic [31:0] value;
+
+    write(LAT_W0, 32'h11);
+    fork
+      write(COMMIT, 32'h1);
+    join_none
+    do begin
+      @(posedge hclk);
+      #1;
+    end while (!dut.u_regs.copy);
+    #(HPERIOD - 3.0);
+    force dut.u_regs.copy = 1'b1;
+    force dut.u_regs.copy_defaults = 1'b0;
+    hresetn = 1'b0;
+    loads = 0;
+    @(posedge hclk);
+    #1;
+    release dut.u_regs.copy;
+    release dut.u_regs.copy_defaults;
+    #(6.0 * HPERIOD);
+    hresetn = 1'b1;
+    wait fork;
+    repeat (200) @(posedge clk);
+    if (loads != 0) begin
+      fail($sformatf("commit copied across hresetn: the core started %0d loads", loads));
+    end
+    read(STATUS, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("commit copied across hresetn: STATUS reads %08h, expected no commit flags", value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test
   // ---------------------------------------------------------------------
   initial begin
@@ -286,6 +336,7 @@ module cfp_reset_skew_tb;
     run_case(LATE_NONE, "reset at a capture");
     run_case(LATE_MARK, "mark cleared after the capture edge");
     run_case(LATE_COUNTS, "counts cleared after the capture edge");
+    skewed_commit();
 
     if (failures == 0) begin
       $display("BENCH PASS");

@@ -139,6 +139,27 @@ else
   result 1 "four-state check of a cut reset not run: $synth is missing"
 fi
 
+# Reset-skew bench on RTL with either repair taken out
+changed=$scratch/reset_skew_rtl
+mkdir -p "$changed"
+sed 's/assign check_failed = retake || reset_began;/assign check_failed = 1'"'"'b0;/' \
+  rtl/cfp_config_sync.sv > "$changed/cfp_config_sync.sv"
+! cmp -s rtl/cfp_config_sync.sv "$changed/cfp_config_sync.sv" &&
+  bash tests/reset_skew/run.sh "$scratch/reset_skew_snapshot" "$changed/cfp_config_sync.sv" \
+    > "$scratch/reset_skew_snapshot.log" 2>&1
+status=$?
+[ $status -eq 1 ] && grep -q "ERROR reads 00000001 after the core reset" "$scratch/reset_skew_snapshot.log"
+result $? "reset-skew bench fails when a snapshot is never captured again"
+
+sed 's/^\( *\)load_staging   = 1'"'"'b1;/&\n\1request_next   = 1'"'"'b1;/' \
+  rtl/cfp_ahb_regs.sv > "$changed/cfp_ahb_regs.sv"
+! cmp -s rtl/cfp_ahb_regs.sv "$changed/cfp_ahb_regs.sv" &&
+  bash tests/reset_skew/run.sh "$scratch/reset_skew_commit" "$changed/cfp_ahb_regs.sv" \
+    > "$scratch/reset_skew_commit.log" 2>&1
+status=$?
+[ $status -eq 1 ] && grep -q "the core started 1 loads" "$scratch/reset_skew_commit.log"
+result $? "reset-skew bench fails when a commit's request rises with its copy decision"
+
 # South-edge pin order
 results=build/flow/results/sky130hd/cfp/base
 placed=$results/3_place.odb

@@ -91,14 +91,18 @@ written by the `--record` of its sign-off).
   pipeline that reloads unchanged). The bench cannot see whether the
   status snapshot stays still while the register file takes it; that was
   read only from internal signals outside the bench.
-* A core reset that falls just before a snapshot capture edge can give one
-  snapshot of mixed old and reset values, and so a false ERROR bit.
+* The reset-skew bench forces flops inside the design to model a reset
+  that reaches them on either side of one edge, which the sign-off's bench
+  may not do, so it runs in `make ci` on the RTL alone (tests/reset_skew)
+  and not in the sign-off's bench, coverage, mutants or gate-level runs.
+  It models one order of arrival per case, not the arrival times of a
+  layout.
 
 ## Using the repository
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants sign-off groups, model tests, case-file check, flow through the clock tree, approved-cell and floorplan checks, own check tests (each seen failing on a broken input), early sign-off on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants sign-off groups, model tests, reset-skew bench, case-file check, flow through the clock tree, approved-cell and floorplan checks, own check tests (each seen failing on a broken input), early sign-off on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `final` | flow stages in `build/flow` (each restarts from its own first step) |
 | `make eco-names` | renames the status synchronizer's flops on a block routed before commit dda8a6d (run at dda8a6d on fallback-30; not part of `make signoff` or CI) |
 | `make views` | hand-off views of the final database in `build/flow/handoff`: GDS, abstract LEF, Liberty and SPEF at the slow and fast corners (one session each), netlist, SDC, pin file and the approved-cell script |
@@ -123,7 +127,7 @@ Verilator, Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `cfp_top` |
-| `tb/` | self-checking top-level bench `cfp_tb` (12 runs, 14 tests) |
+| `tb/` | self-checking top-level bench `cfp_tb` (12 runs, 14 tests); reset-skew bench `cfp_reset_skew_tb` (tests/reset_skew) |
 | `model/` | bit-exact reference model and its tests |
 | `tests/` | case generator, generated cases, own check tests |
 | `constraints/` | SDC of both modes |
