@@ -461,18 +461,20 @@ four-phase handshake has returned to idle, which clears COMMIT_PENDING.
 
 Status returns by a second four-phase handshake that the register file
 repeats continuously, also while the core is in reset. Each snapshot carries
-FRAME_COUNT, the two error counts, CORE_READY and LOCKED. The core
-acknowledges a snapshot 5 ``clk`` cycles after its capture, and captures it
-again instead if ``rst_n``, through a synchronizer, has fallen on the capture
-edge or on one of the four edges after it. A capture that a core reset's
-assertion has reached in part is therefore never returned. The age of the
-snapshot that a read returns, from its capture to the ``hclk`` edge that
-ends the read's address phase, is at most 11 ``hclk`` cycles plus 12 ``clk``
-cycles. This allows one extra cycle for a late-resolving first stage at
+FRAME_COUNT, the two error counts, CORE_READY and LOCKED. The core watches
+``rst_n`` through a synchronizer. It captures a snapshot only when
+``rst_n`` has not fallen on the last three ``clk`` edges, acknowledges it 5
+cycles later, and captures it again instead if ``rst_n`` has fallen on the
+capture edge or on one of the four edges after it. A capture that a core
+reset's assertion has reached in part is therefore never returned. The age
+of the snapshot that a read returns, from its capture to the ``hclk`` edge
+that ends the read's address phase, is at most 11 ``hclk`` cycles plus 12
+``clk`` cycles, and 8 ``clk`` cycles more while a fall of ``rst_n`` delays a
+capture. This allows one extra cycle for a late-resolving first stage at
 each of the five synchronizer passes between two snapshots. In simulation,
 where no stage resolves late, the bound is 8 ``hclk`` cycles plus 10 ``clk``
-cycles. After an AHB reset these fields read their reset values until the
-first snapshot arrives.
+cycles, and 18 ``clk`` cycles around a fall of ``rst_n``. After an AHB reset
+these fields read their reset values until the first snapshot arrives.
 
 FRAME_COUNT and the error counts wrap modulo 2^16 and 2^8 and restart from 0
 at a core reset. ERROR.FRAMING and ERROR.PRIOR are set when a snapshot shows

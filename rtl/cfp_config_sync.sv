@@ -158,17 +158,20 @@ module cfp_config_sync
   logic       running;
   logic       running_last;
   logic       reset_began;
+  logic [1:0] began_before;
+  logic       quiet;
   logic       checking;
   logic [2:0] check_count;
   logic       check_end;
   logic       retake;
   logic       check_failed;
 
-  // The assertion of a core reset reaches the counts, the mark and their
-  // clear-to-output paths over up to one clk period, so a capture near it
-  // can hold a mix of old and reset values. Each capture is therefore held
-  // back for five cycles, and taken again if the synchronized raw reset fell
-  // on the capture edge or in the four edges after it.
+  // No timing check bounds how late the assertion of a core reset reaches
+  // the counts, the mark and their clear-to-output paths, so a capture near
+  // it can hold a mix of old and reset values. A capture waits until the
+  // synchronized raw reset has not fallen on the last three edges, and is
+  // held back for five cycles and taken again if it falls on the capture
+  // edge or the four after it.
   cfp_sync #(.WIDTH(1), .RESET(1'b0)) u_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -177,12 +180,15 @@ module cfp_config_sync
   );
 
   assign reset_began  = running_last && !running;
+  assign quiet        = !reset_began && !(|began_before);
   assign check_end    = checking && (check_count == 3'd4);
   assign check_failed = retake || reset_began;
-  assign capture      = snapshot_request && !snapshot_ack && (!checking || (check_end && check_failed));
+  assign capture      = snapshot_request && !snapshot_ack && quiet &&
+                        (!checking || (check_end && check_failed));
 
   always_ff @(posedge clk) begin
     running_last <= running;
+    began_before <= {began_before[0], reset_began};
     checking     <= snapshot_request && !snapshot_ack && (capture || (checking && !check_end));
     check_count  <= capture ? 3'd0 : check_count + 3'd1;
     retake       <= !capture && (retake || reset_began);

@@ -2180,14 +2180,16 @@ module cfp_tb;
   // Snapshot age bound with no late synchronizer resolution
   localparam int SNAPSHOT_HCLK = 8;
   localparam int SNAPSHOT_CLK  = 10;
-  localparam int STATUS_RESET  = 40;
-  localparam int STATUS_READS  = 24;
-  localparam int STATUS_FRAMES = 17;
-  localparam int STATUS_ERRORS = 19;
+  localparam int RETAKE_CLK    = 8;
+  localparam int STATUS_RESET  = 48;
+  localparam int STATUS_READS  = 28;
+  localparam int STATUS_FRAMES = 21;
+  localparam int STATUS_ERRORS = 24;
 
   // rst_n alone in mid-cycle with the block locked, STATUS read back to back.
   // Every read that ends its address phase later than the snapshot age after
-  // the assertion, and before the release, shows the reset in every field.
+  // the assertion, with one capture taken again, and before the release,
+  // shows the reset in every field.
   task automatic reset_status();
     string       what;
     logic [31:0] value;
@@ -2223,7 +2225,7 @@ module cfp_tb;
     end
     since    = $realtime;
     released = since + real'(STATUS_RESET) * period_ns;
-    age      = real'(SNAPSHOT_HCLK) * HPERIOD + real'(SNAPSHOT_CLK) * period_ns;
+    age      = real'(SNAPSHOT_HCLK) * HPERIOD + real'(SNAPSHOT_CLK + RETAKE_CLK) * period_ns;
     fork
       core_reset(STATUS_RESET, -1);
     join_none
