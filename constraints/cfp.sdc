@@ -196,8 +196,8 @@ set committed    [get_pins {*commit_data*/CLK}]
 set snapshot     [get_pins {*status_data*/CLK *status_fresh*/CLK}]
 
 # The first stage of each two-flop synchronizer (cfp_sync) samples the
-# other clock. Its wire is bounded to one core period, less than the two
-# cycles that the synchronizer takes.
+# other clock, or rst_n for the status snapshot. Its wire is bounded to one
+# core period, less than the two cycles that the synchronizer takes.
 set_max_delay 12.5 -ignore_clock_latency -to $first_stages
 # The first stages sample an unrelated clock, so they have no hold check.
 set_false_path -hold -to $first_stages

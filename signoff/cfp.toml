@@ -106,7 +106,7 @@ reason = "Lockup latch of scan chain 0 where it passes from the hclk flops to th
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n is asynchronous to clk and is released through the two-flop reset synchronizer."
+reason = "rst_n is asynchronous to clk and is released through the two-flop reset synchronizer. The status snapshot also watches it through u_config.u_reset_sync, a cfp_sync without reset."
 
 [[crossing]]
 scheme = "other"
