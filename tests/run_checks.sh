@@ -141,7 +141,7 @@ fi
 
 # Reset-skew bench on RTL with either repair taken out
 changed=$scratch/reset_skew_rtl
-mkdir -p "$changed"
+mkdir -p "$changed/inverted"
 sed 's/assign check_failed = retake || reset_began;/assign check_failed = 1'"'"'b0;/' \
   rtl/cfp_config_sync.sv > "$changed/cfp_config_sync.sv"
 ! cmp -s rtl/cfp_config_sync.sv "$changed/cfp_config_sync.sv" &&
@@ -150,6 +150,17 @@ sed 's/assign check_failed = retake || reset_began;/assign check_failed = 1'"'"'
 status=$?
 [ $status -eq 1 ] && grep -q "ERROR reads 00000001 after the core reset" "$scratch/reset_skew_snapshot.log"
 result $? "reset-skew bench fails when a snapshot is never captured again"
+
+# The sign-off's mutant that inverts u_config.u_reset_sync.q, which no
+# zero-delay run at the ports can tell apart
+sed 's/assign reset_began  = running_last \&\& !running;/assign reset_began  = !running_last \&\& running;/' \
+  rtl/cfp_config_sync.sv > "$changed/inverted/cfp_config_sync.sv"
+! cmp -s rtl/cfp_config_sync.sv "$changed/inverted/cfp_config_sync.sv" &&
+  bash tests/reset_skew/run.sh "$scratch/reset_skew_inverted" "$changed/inverted/cfp_config_sync.sv" \
+    > "$scratch/reset_skew_inverted.log" 2>&1
+status=$?
+[ $status -eq 1 ] && grep -q "ERROR reads 00000001 after the core reset" "$scratch/reset_skew_inverted.log"
+result $? "reset-skew bench fails when the synchronized rst_n is taken inverted"
 
 sed 's/^\( *\)load_staging   = 1'"'"'b1;/&\n\1request_next   = 1'"'"'b1;/' \
   rtl/cfp_ahb_regs.sv > "$changed/cfp_ahb_regs.sv"

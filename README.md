@@ -96,7 +96,11 @@ written by the `--record` of its sign-off).
   may not do, so it runs in `make ci` on the RTL alone (tests/reset_skew)
   and not in the sign-off's bench, coverage, mutants or gate-level runs.
   It models one order of arrival per case, not the arrival times of a
-  layout.
+  layout. The sign-off's mutants (29 of 30 and 20 of 20 caught at commit
+  2a5b67d) leave one survivor, u_config.u_reset_sync.q inverted, which
+  changes only when snapshots are captured again and so shows at no port
+  in a zero-delay run; the reset-skew bench fails on the same change
+  (tests/run_checks.sh).
 
 ## Using the repository
 
