@@ -827,10 +827,14 @@ if { $::env(CFP_ECO_SRAM_INVERTER) ne "" } {
 utl::info FLW 986 "eco.tcl: SRAM inputs: [llength $sram_pairs] inverter pairs inserted, $sram_kept pins over left with a pair of their own"
 utl::info FLW 963 "eco.tcl: after repair [cfp_eco_violations]"
 
+# Tie cells stay movable. The legaliser does not keep a locked tie cell's
+# padding free, and fallback-32's first round stopped with DPL-0011 at
+# cfp_sram_pair111_tie. A tie cell that moves has its net routed again.
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
-       && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName] } {
+       && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]
+       && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
