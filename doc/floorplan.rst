@@ -548,7 +548,9 @@ for hclk (3 of 417), on the same six short tree nets: three SRAM feed
 repeater nets of clkbuf_8, one sdlclkp_1 output and two clkbuf_16 nets,
 all in the spine's south end or the row channels. Sizing and splitting
 them on the routed block (probe PX20) brought them back on longer routes
-and broke hold by 0.566 ns at ss, so that ECO step is off; clkbuf_16
+and broke hold by 0.566 ns at ss. With the tree step's own splits the
+ECO step is on at 0.24 ns since fallback-32, where it split one net (runs
+fallback, sections 21 and 22). clkbuf_16
 feed repeaters and clock gates of size 4 at the tree step
 (CFP_SRAM_FEED_REPEATER, CFP_CTS_GATE_SIZE) read 0.128 ns at tt with the
 mending at 0.17 ns on fallback-17's placement (probe PB2); routed (run

@@ -104,3 +104,6 @@ fallback-29,spine,"final (GDS, full sign-off)",0.179,0.000,3.576,0.022,,83,0,465
 fallback-30a,spine,"final (GDS, full sign-off)",0.042,0.000,3.551,0.017,,64,0,465494,61467,"make cts groute NUM_CORES=4 and route NUM_CORES=8 at 2ca942e from fallback-27's placement (fa7b2d1): the tree step split upper clock nets that drive only sinks (486 sinks, 137 new leaf buffers), global route 64 after repair (setup -0.117 ns at ss on its estimate), detailed routing 0 violations; make eco NUM_CORES=8 at 3df850b stopped in round 1 (DPL-0011, a diode against the padding of tie cell u_core_reset.stage[0]$_DFF_PN0__33); again at 029f47f NUM_CORES=10, rounds found 68, 59, 45 and 0 pins over at no margin; make final, views, release-views and rebuilt-views at 054d761; sign-off at 054d761 (-j 10, --record): SIGNOFF FAIL with 27 passed, antenna (cross_net438 on met1 at _100281_/B, side ratio 629.21 against 400 with 12 diodes on it) and clocks (only the pending row's item, nothing failing under it: clock-pin slew 103.11 ps at tt, clk port skew 0.305 ns at ss) failed, goals open; own checks: utilization and clocks (0.160 ns of tree-pin slew at tt) fail, the rest pass; see runs fallback section 20"
 fallback-30,spine,"final (GDS, full sign-off)",0.042,0.000,3.551,0.017,,64,0,465546,61478,"fallback-30a's routed block after make eco NUM_CORES=10 at 68fa783 (rounds 1 to 3 each rerouted cross_net438 and added a diode, still over; round 4's new route met the rule; round 5 found nothing), then make synth NUM_CORES=4, make eco-names, final, views, release-views and rebuilt-views at dda8a6d (the status synchronizer's two flops and net renamed, 50,283 cells at synthesis); sign-off at dda8a6d (-j 10, --record): SIGNOFF OPEN with 29 passed, goals open on the listed outline; setup +0.042 ns at ss, hold +0.017 ns at ff, clk port skew 0.305 ns at ss, clock-pin slew 103.11 ps at tt, IR 0.57%, 167.26 mW; own checks: cells, scan, four_state, sram_slew (0 of 472 over 0.06 ns, worst 0.0524 ns), pins, views and latency pass, utilization and clocks (0.160 ns tree-pin slew at tt at cfp_leaf4713/A, 3 of 7,989 pins over) fail; see runs fallback section 20"
 fallback-31,spine,"final (GDS, full sign-off)",0.024,0.000,3.556,0.021,,64,0,465757,61494,"fallback-30's routed block after make eco-names, in a copy of its build folder: make eco NUM_CORES=10 CFP_ECO_CLOCK_SLEW=0.24 at ae05151 (round 1 split cfp_tree_net4884, 0.247 ns at ss over 639 um of guides, and a u_estimate data_clock net, 0.242 ns; round 2 split that net's new half again, 0.253 ns over 446 um, and put in 6 hold buffers; round 3 6 hold buffers; round 4 found nothing), then make final NUM_CORES=8, views, release-views and rebuilt-views; sign-off at ae05151 (-j 10, --record): SIGNOFF OPEN with 29 passed, goals open on the listed outline; setup +0.024 ns at ss, hold +0.021 ns at ff, clk port skew 0.287 ns at ss, clock-pin slew 103.10 ps at tt, IR 0.57%, 167.32 mW; own checks: cells, scan, four_state, clocks (clk 0.144 ns of tree-pin slew at tt, skew 0.277 ns at ss), sram_slew (0 of 472 over 0.06 ns, worst 0.0524 ns), pins, views and latency pass, utilization fails on the outline; see runs fallback section 21"
+fallback-32a,spine,stopped (placement),,,,,,,,,,"signoff lock, make clean-flow, synth, floorplan and place NUM_CORES=10 in a fresh clone of 363a83c (snapshot captured again when rst_n falls in the four edges after it, committed set copied under one flop); stopped in global placement when an STA probe showed that no path from rst_n reaches the snapshot, and the capture was made to wait for three quiet edges before it as well (2a5b67d); see runs fallback section 22"
+fallback-32b,spine,ECO (stopped),-0.258,-1.587,3.562,0.065,0.105,87,0,465760,61452,"signoff lock, make clean-flow, synth to route NUM_CORES=10 in a fresh clone of 2a5b67d (50,576 cells at synthesis, global route 87 after repair, setup on its estimate in the columns, detailed routing 0 violations); make eco NUM_CORES=10 stopped in round 1 with DPL-0011 at the check after legalisation (the padding of cfp_sram_pair111_tie, a locked tie cell), and a copy of the routed block with CFP_ECO_CLOCK_SLEW empty (NUM_CORES=4) stopped the same way; see runs fallback section 22"
+fallback-32,spine,"final (GDS, full sign-off)",0.209,0.000,3.592,0.020,,87,0,466984,61581,"fallback-32b's routed block (2a5b67d) after make eco NUM_CORES=10 at 54bd1ad (tie cells movable at legalisation; rounds found 123, 92, 38, 7, 32, 15, 6 and 0 pins over at no margin, round 6 split the snapshot clock's leaf net at 0.241 ns), then make final, views, release-views and rebuilt-views at 54bd1ad; sign-off at 1470859 (-j 12, --record): SIGNOFF OPEN with 29 passed, goals open on the listed outline; setup +0.209 ns at ss, hold +0.020 ns at ff, clk port skew 0.173 ns at ss, clock-pin slew 130.47 ps at tt, IR 0.40%, 167.08 mW; own checks: cells, scan, four_state, clocks (clk 0.144 ns of tree-pin slew at tt, skew 0.180 ns at ss), sram_slew (0 of 472 over 0.06 ns, worst 0.0524 ns), pins, views and latency pass, utilization fails on the outline (25.06%); see runs fallback section 22"

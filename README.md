@@ -7,68 +7,64 @@ autocorrelator, smooths them axially, laterally and across frames, and sends a
 converter at one pixel per 80 MHz cycle. It is built on sky130hd with the fab's
 approved cell list and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Cells and SRAMs of the final database of run fallback-31](runs/final_fallback31.png)
+![Cells and SRAMs of the final database of run fallback-32](runs/final_fallback32.png)
 
 **Status: not signed off; release 1.0 made.** The figures below come from
-run fallback-31 unless another run is named (runs fallback, sections 20
-and 21). It started from fallback-27's placement (commit fa7b2d1), with
-`make cts`, `groute` and `route` at commit 2ca942e, then `make eco` (its
-rounds at 029f47f, and again at 68fa783 for one antenna net). At commit
-dda8a6d followed `make synth` and `make eco-names` (the status request's
-flops and net renamed to what synthesis of the current RTL gives,
-flow/eco_names.tcl); that database is fallback-30. At commit ae05151 came
-`make eco CFP_ECO_CLOCK_SLEW=0.24` (the ECO's clock step, which split one
-long net of the upper tree), `final`, `views`, `release-views`,
-`rebuilt-views` and the sign-off with `--record`. The sign-off ends
-SIGNOFF OPEN: 29 checks pass, among them routing, DRC, LVS, antennas,
-setup and hold in both modes at every corner (+0.024 ns at ss, +0.021 ns
-at ff), clocks (port skew 0.287 ns at ss, clock-pin slew 103.10 ps at
-tt), electrical, IR drop (0.57%), equiv, rtl, crossings, rebuilt, the
-bench, coverage and mutants. Only goals is open, on the outline listed in
-signoff/pending. The project's own checks on that layout pass cells,
+run fallback-32 unless another run is named (runs fallback, section 22).
+It lays out the current RTL from a clean flow folder: `signoff lock`,
+`make clean-flow`, `synth`, `floorplan`, `place`, `cts`, `groute` and
+`route` at commit 2a5b67d, then `make eco` (eight rounds, the clock step
+on by default), `final`, `views`, `release-views` and `rebuilt-views` at
+commit 54bd1ad, whose only change from 2a5b67d is the ECO script (the
+first ECO attempt stopped with DPL-0011 on a tie cell's padding). The
+sign-off with `--record` and the own checks ran at commit 1470859. The
+sign-off ends SIGNOFF OPEN: 29 checks pass, among them routing, DRC, LVS,
+antennas, setup and hold in both modes at every corner (+0.209 ns at ss,
++0.020 ns at ff), clocks (port skew 0.173 ns at ss, clock-pin slew 130.47
+ps at tt), electrical, IR drop (0.40%), equiv, rtl, crossings, rebuilt,
+the bench, coverage and mutants. Only goals is open, on the outline listed
+in signoff/pending. The project's own checks on that layout pass cells,
 scan, four-state, clocks (0.144 ns of tree-pin slew at tt), SRAM input
 slew (0 of 472 pins over 0.06 ns at ss, worst 0.0524 ns), pins, views and
 latency, and fail utilization, for the outline. No arrangement of the
 macros routed at the specified 45% outline, so the block stands on the
 fallback outline of the plan's floorplan section (the spine at 25%
-utilization, die 2323.46 x 1610.24 um). `make signoff` from a clean
-checkout synthesises the current RTL and lays it out anew with the ECO's
-clock step off (its default), so it needs no name ECO; `make eco-names`
-serves only a block routed before commit dda8a6d. The release run,
-fallback-19 (commit 64f87aa), ended with only goals failed
-(runs/release.rst).
+utilization, die 2323.46 x 1610.24 um). The name ECO (`make eco-names`)
+serves only a block routed before commit dda8a6d and is not used by
+fallback-32. The release run, fallback-19 (commit 64f87aa), ended with
+only goals failed (runs/release.rst).
 
 ## Targets and results
 
-The figures come from run fallback-31 and its sign-off at commit ae05151,
+The figures come from run fallback-32 and its sign-off at commit 1470859,
 unless another run is named. Runs are listed in `runs/runs.csv` and
 described in `runs/*.rst`, the fallback outline and its runs in
-`runs/fallback.rst` (fallback-30 and fallback-31 in sections 20 and 21).
-The figures that sign-off records are in `runs/signoff.csv` (fallback-31's,
-written by the `--record` of its sign-off).
+`runs/fallback.rst` (fallback-32 in section 22). The figures that sign-off
+records are in `runs/signoff.csv` (fallback-32's, written by the
+`--record` of its sign-off).
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-31 sign-off (bench, goals) | met |
-| Latency from the completing beat | at most 21 cycles | 21 for each of 10,240 pixels of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-31 own checks | met |
-| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func +0.024 ns at ss, +2.540 at tt, +3.556 at ff; shift +5.863 ns and more | fallback-31 sign-off (slack) | met |
-| Hold, also at ff | hold slack at least 0 | +0.021 ns at ff, +0.085 ns at tt, +0.312 ns at ss, in func and shift | fallback-31 sign-off (slack) | met |
-| Scan shift at 20 MHz | setup and hold at least 0 | met at every corner | fallback-31 sign-off | met |
-| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass; both timing models within the budgets (scripts/check_liberty.py) | fallback-31 sign-off, own checks (views) | met |
-| Cells | about 36,000 (estimate) | 50,283 at synthesis with K = 3, the supported K nearest the estimate; 61,494 placed in the final database (channel buffers, the tree, the SRAM inputs' own drivers, repair, ECO and antenna diodes) | fallback-31 sign-off (size, placement) | K set |
-| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-31 own checks (scripts/check_cells.py) | met |
-| Starting utilization | 45% | 25.03% (cells at synthesis over core less SRAMs) on the fallback outline; 74.95% final with the SRAMs (the sign-off's own figure 75.53%) | fallback-31 (scripts/utilization.tcl, sign-off) | missed (fallback) |
-| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-31 sign-off (goals) | missed (fallback) |
-| Static IR drop | 2% per rail | 0.57% (9.11 mV) on VPWR, 0.48% on VGND | fallback-31 sign-off (ir) | met |
-| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-31 own checks (scripts/check_pins.py) | met |
-| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes; no chain ends on a synchronizer's first stage | fallback-31 own checks (tests/scan, tests/four_state), sign-off (crossings) | met |
-| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | port skew 0.287 ns at ss for clk, 0.051 ns for hclk; clock-pin slew at tt 103.10 ps (0 of 4,588 pins over); own clock report: clk skew 0.277 ns at ss, tree-pin slew at tt 0.144 ns (0 of the tree pins over), hclk 0.128 ns | fallback-31 sign-off (clocks), own checks (scripts/clock_report.tcl) | met |
-| SRAM input slew (plan section 4) | 0.06 ns at ss on the final layout | 0 of 472 pins over in both modes, worst 0.0524 ns (u_prefetch.u_ram_low.u_macro/addr1[2]) | fallback-31 own checks (scripts/sram_slew.tcl) | met |
-| Routing, DRC, LVS, antennas | clean | global-route overflow 64 after repair on the guides; 0 router violations, 0 DRC markers with the kit's deck, LVS clean and no antenna net | fallback-31 sign-off | met |
-| Electrical | slew 1.0 ns, Liberty capacitance | no pin over the slew, capacitance or fanout limit at any corner (SRAM outputs judged by net capacitance in the ECO) | fallback-31 sign-off (electrical) | met |
-| Sign-off in both modes at both corners | SIGNOFF PASS | fallback-31 at ae05151: SIGNOFF OPEN with 29 checks passed, goals open on the listed outline; fallback-30 at dda8a6d: the same; release run (flow of fallback-17): SIGNOFF FAIL with only goals failed | fallback-31, fallback-30, fallback-19 (release) | open (outline) |
-| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 30 of 30, 20 of 20; 100% lines and branches | fallback-31 sign-off (mutants, coverage) | met |
-| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-31; abstract and both Liberty files of fallback-31 in views/, passing the own view checks and rebuilt; release 1.0 holds fallback-17's (commit 64f87aa) | fallback-31, fallback-19 | released (1.0), not signed off |
+| Throughput, one pixel per cycle sustained | at least 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | fallback-32 sign-off (bench, goals) | met |
+| Latency from the completing beat | at most 21 cycles | 21 for each of 10,240 pixels of a continuous stream, 20 to 21 with gaps (scripts/check_latency.py) | fallback-32 own checks | met |
+| Core clock 80 MHz at ss, 1.60 V, 100 C with OCV | setup slack at least 0 | func +0.209 ns at ss, +2.583 at tt, +3.592 at ff; shift +5.165 ns and more | fallback-32 sign-off (slack) | met |
+| Hold, also at ff | hold slack at least 0 | +0.020 ns at ff, +0.095 ns at tt, +0.287 ns at ss, in func and shift | fallback-32 sign-off (slack) | met |
+| Scan shift at 20 MHz | setup and hold at least 0 | met at every corner | fallback-32 sign-off | met |
+| Port budgets (5.0, 6.25, 9.0 ns) | as the locked limits | sdc, constrained and exceptions pass; both timing models within the budgets (scripts/check_liberty.py) | fallback-32 sign-off, own checks (views) | met |
+| Cells | about 36,000 (estimate) | 50,568 at synthesis with K = 3, the supported K nearest the estimate; 61,581 placed in the final database (channel buffers, the tree, the SRAM inputs' own drivers, repair, ECO and antenna diodes) | fallback-32 sign-off (size, placement) | K set |
+| Approved cells in every netlist | zero outside the list | zero from synthesis to the final netlist | fallback-32 own checks (scripts/check_cells.py) | met |
+| Starting utilization | 45% | 25.06% (cells at synthesis over core less SRAMs) on the fallback outline; 74.98% final with the SRAMs (the sign-off's own figure 75.57%) | fallback-32 (scripts/utilization.tcl, sign-off) | missed (fallback) |
+| Outline | about 3:2, fixed at RTL freeze, die at most 3,111,400 um2 | core 2303.22 x 1588.48 um (1.45), die 2323.46 x 1610.24 um, 3,741,328 um2 | fallback-32 sign-off (goals) | missed (fallback) |
+| Static IR drop | 2% per rail | 0.40% (6.38 mV), worst rail | fallback-32 sign-off (ir) | met |
+| South-edge pins in the pin file's order | bit for bit in the routed abstract | 256 pins of 21 ports in order | fallback-32 own checks (scripts/check_pins.py) | met |
+| Scan | six chains within 10% | shift simulation of the final database passes through six chains; four-state check passes; no chain ends on a synchronizer's first stage | fallback-32 own checks (tests/scan, tests/four_state), sign-off (crossings) | met |
+| Clock skew and clock-pin slew | port skew 0.5 ns (clk), 0.6 ns (hclk); clock slew 0.15 ns | port skew 0.173 ns at ss for clk, 0.061 ns for hclk; clock-pin slew at tt 130.47 ps (0 of 4,601 pins over); own clock report: clk skew 0.180 ns at ss, tree-pin slew at tt 0.144 ns (0 of 7,941 tree pins over), hclk 0.130 ns | fallback-32 sign-off (clocks), own checks (scripts/clock_report.tcl) | met |
+| SRAM input slew (plan section 4) | 0.06 ns at ss on the final layout | 0 of 472 pins over in both modes, worst 0.0524 ns (u_prefetch.u_ram_low.u_macro/addr1[2]) | fallback-32 own checks (scripts/sram_slew.tcl) | met |
+| Routing, DRC, LVS, antennas | clean | global-route overflow 87 after repair on the guides; 0 router violations, 0 DRC markers with the kit's deck, LVS clean and no antenna net | fallback-32 sign-off | met |
+| Electrical | slew 1.0 ns, Liberty capacitance | no pin over the slew, capacitance or fanout limit at any corner (SRAM outputs judged by net capacitance in the ECO) | fallback-32 sign-off (electrical) | met |
+| Sign-off in both modes at both corners | SIGNOFF PASS | fallback-32 at 1470859: SIGNOFF OPEN with 29 checks passed, goals open on the listed outline; fallback-31 at ae05151: the same; release run (flow of fallback-17): SIGNOFF FAIL with only goals failed | fallback-32, fallback-31, fallback-19 (release) | open (outline) |
+| Bench quality | 26 of 30 and 14 of 20 mutants, 90% coverage | 29 of 30, 20 of 20; 100% lines and branches | fallback-32 sign-off (mutants, coverage) | met |
+| Hand-off | GDS, abstract, Liberty at both corners, netlist, SPEF, SDC, pin file, cell-list script | all written by `make views` in fallback-32; abstract and both Liberty files of fallback-32 in views/, passing the own view checks and rebuilt; release 1.0 holds fallback-17's (commit 64f87aa) | fallback-32, fallback-19 | released (1.0), not signed off |
 
 ## Open work
 
@@ -77,10 +73,16 @@ written by the `--record` of its sign-off).
   overflows at 30% (probe sb30w, 6,706; probe util30-c, 11,256 after
   repair) and routes at 25%, so the block stands on 25% and both the
   outline goal and the starting utilization are listed as missed.
-* The ECO's clock step (CFP_ECO_CLOCK_SLEW) met the own clock report on
-  fallback-31 but is off by default, since no clean run of the whole flow
-  has used it yet. Its split of a long net can leave a new net that global
-  routing takes the long way round (fallback-31 split one such net twice).
+* The ECO's clock step (CFP_ECO_CLOCK_SLEW, 0.24 ns by default) split one
+  clock net on fallback-32. Its split of a long net can leave a new net
+  that global routing takes the long way round (fallback-31 split one such
+  net twice).
+* fallback-32's flow stages ran at commit 2a5b67d and its ECO onwards at
+  54bd1ad, whose only change is the ECO script, so the recorded layout
+  does not come from one uninterrupted `make signoff`.
+* Setup at a round's start swung as far as -10.6 ns on fallback-32 (round
+  5), on new routes that global routing had taken the long way round, and
+  each round's repair took it back; the rounds ended with nothing left.
 * The ECO's global route still takes some changed nets the long way round
   full spots of the spine; the ECO's rounds go on until none is left over
   a limit, with a buffer halfway along such a net, but the wire stays
@@ -138,6 +140,6 @@ Verilator, Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`.
 | `flow/`, `floorplan/` | ORFS settings, hooks, strip assignment, pin file |
 | `scripts/` | approved-cell derivation and checks, SRAM run-time views, floorplan, clock, pin, view, utilization and latency checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | abstract and timing models of run fallback-31 (release 1.0: fallback-17's) |
+| `views/` | abstract and timing models of run fallback-32 (release 1.0: fallback-17's) |
 | `doc/` | specification, interface, floorplan, cell list, integration notes, design review |
 | `runs/` | run table, run records, pictures |
