@@ -19,17 +19,24 @@ Ports, formats and registers are defined in Huelva-CFP color-flow
 post-processor: interface, which this datasheet follows.
 
 The block is not signed off. On the fallback outline the sign-off of run
-fallback-31 passes every check but the outline goal, which is listed as
+fallback-32 passes every check but the outline goal, which is listed as
 open, and of the project's own checks only utilization fails (section
-12). fallback-31 is the project's final run. It starts from the placement
-of run fallback-27 (commit fa7b2d1); its tree step, global and detailed
-routing ran at commit 2ca942e, its ECO stage at 029f47f and 68fa783, the
-renaming of the status synchronizer's flops at dda8a6d, and a further ECO
-with the clock step on, its final database, views and sign-off at ae05151
-(Run record: fallback outline, sections 20 and 21). The views in views/
-and the figures of sections 2 to 12 are fallback-31's unless another run
-is named. The figures that fallback-31 did not measure still come from
-older runs and probes, which are named where they are given. They are the opening of the
+12). fallback-32 is the project's final run. It is a layout of the current
+RTL from a clean flow folder. ``signoff lock``, ``make clean-flow``,
+``make synth``, ``floorplan``, ``place``, ``cts``, ``groute`` and ``route``
+ran at commit 2a5b67d. The first ECO attempt at 2a5b67d stopped with
+DPL-0011 on the padding of a tie cell, so the ECO script keeps tie cells
+movable from commit 54bd1ad. ``make eco`` (eight rounds), ``final``,
+``views``, ``release-views`` and ``rebuilt-views`` ran at 54bd1ad, and the
+sign-off (``signoff run`` with ``--record`` and 12 jobs) and the project's
+own checks at commit 1470859 (Run record: fallback outline, section 22).
+The RTL of this run captures the status snapshot again when a core reset's
+assertion may have reached it in part, and copies the committed set from
+one flop with the commit request an edge later (Huelva-CFP color-flow
+post-processor: interface, sections 6.3 and 7). The views in views/ and the
+figures of sections 2 to 12 are fallback-32's unless another run is named.
+The figures that fallback-32 did not measure still come from older runs and
+probes, which are named where they are given. They are the opening of the
 abstract's bloated box on spine-27 (section 2), the result of the earlier
 port-budget frame on fallback-7 and the insertion delay of the views of
 release 1.0, which are fallback-17's (section 4), and the global-route
@@ -41,7 +48,7 @@ gates' test enables on the RTL (section 12).
 
 The block is built on the fallback outline of its floorplan document
 (section 2), at 25% utilization, because the specified 45% outline (die
-2118.30 x 1468.80 um) did not route. The outline of run fallback-31 is
+2118.30 x 1468.80 um) did not route. The outline of run fallback-32 is
 given below, with the origin at the die's lower left corner.
 
 .. table:: Outline
@@ -76,7 +83,7 @@ positions are those of the released abstract.
                    ``hrdata``, ``hreadyout``, ``hresp``, south to north
    =====  =======  ==============================================================
 
-In the abstract of fallback-31 the south edge carries 256 pins of 21
+In the abstract of fallback-32 the south edge carries 256 pins of 21
 ports, from x = 1042.59 to 1280.87 um, and the west edge 104 pins of 18
 ports, from y = 20.74 to 230.86 um.
 The pin shapes are 0.28 x 1.4 um on the south edge and 1.4 x 0.3 um on the
@@ -105,7 +112,7 @@ the box left 1.7 um open at the north edge on run spine-27.
 ===================
 
 The block has one supply pair, VPWR and VGND, with no power domains. Its
-supply pins are its met5 straps. In the abstract of run fallback-31 they
+supply pins are its met5 straps. In the abstract of run fallback-32 they
 run east to west across the core width (x = 10.12 to 2313.34 um) in 58
 pairs of VGND and VPWR, one pair every 27.2 um. The chip grid connects to
 them on met5. The SRAMs' vccd1 and
@@ -119,9 +126,9 @@ The supply figures are given below, each with its source.
    Figure                              Value                                Source
    ==================================  ===================================  ==========================
    supply at the signed-off corner     1.60 V (ss, 100 C)                   specification
-   static drop, worst rail (VPWR)      0.57% (9.11 mV), limit 2%            fallback-31 sign-off
-   static drop, VGND                   0.48% (7.75 mV), limit 2%            fallback-31 sign-off
-   power on the bench workload         167.3 mW, of it 107.8 mW in SRAMs    fallback-31 sign-off, ss,
+   static drop, worst rail (VGND)      0.40% (6.38 mV), limit 2%            fallback-32 sign-off
+   static drop, VPWR                   0.36% (5.75 mV), limit 2%            fallback-32 sign-off
+   power on the bench workload         167.1 mW, of it 107.8 mW in SRAMs    fallback-32 sign-off, ss,
                                                                             functional mode
    SRAM power assumed for the drop     9 mW per SRAM at full rate           estimate (section 11)
    ==================================  ===================================  ==========================
@@ -152,18 +159,18 @@ setup checks by 10%. The SRAMs' hold times are negative and are not derated.
 Every crossing between the clocks is a two-flop synchronizer or data held
 under one by a four-phase handshake, and is bounded to 12.5 ns.
 
-The sign-off of run fallback-31 times both modes at three corners. Its
+The sign-off of run fallback-32 times both modes at three corners. Its
 worst slacks are given below.
 
-.. table:: Worst slacks (fallback-31 sign-off)
+.. table:: Worst slacks (fallback-32 sign-off)
 
    ======  ====================  ============  ============  ============
    Mode    Checks                ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
    ======  ====================  ============  ============  ============
-   func    setup and recovery    +0.024 ns     +2.540 ns     +3.556 ns
-   func    hold and removal      +0.312 ns     +0.085 ns     +0.021 ns
-   shift   setup and recovery    +5.863 ns     +8.883 ns     +10.204 ns
-   shift   hold and removal      +0.312 ns     +0.085 ns     +0.021 ns
+   func    setup and recovery    +0.209 ns     +2.583 ns     +3.592 ns
+   func    hold and removal      +0.287 ns     +0.095 ns     +0.020 ns
+   shift   setup and recovery    +5.165 ns     +9.083 ns     +10.455 ns
+   shift   hold and removal      +0.287 ns     +0.095 ns     +0.020 ns
    ======  ====================  ============  ============  ============
 
 Each port has the budget below for the logic outside the block, counted from
@@ -198,24 +205,24 @@ that frame: an input's setup arc plus the latest insertion delay, and a
 clock-to-output arc at 15 fF less the earliest, must each be at most the
 period less the budget less the setup uncertainty (7.1 ns for a stream
 input, 5.85 ns for the frame-memory streams, 10.4 ns for AHB-Lite). Both
-models of run fallback-31 pass. Their worst input is ``s_frd_tdata[20]``
-(5.353 ns against 5.850 ns at ss) and their worst output ``m_fwr_tdata[22]``
-(2.518 ns against 5.850 ns at ss). A chip tree that treats the clock port
+models of run fallback-32 pass. Their worst input is ``s_frd_tdata[8]``
+(5.097 ns against 5.850 ns at ss) and their worst output ``m_fwr_tdata[48]``
+(2.302 ns against 5.850 ns at ss). A chip tree that treats the clock port
 as a sink instead would see each output later by the insertion delay
 below. The earlier check, in that frame, failed 67 of 120 outputs of the
-slow model of run fallback-7. The insertion delay of run fallback-31, from
+slow model of run fallback-7. The insertion delay of run fallback-32, from
 the clock-tree-path arcs of its two models, is given below. The models of
 release 1.0 are those of run fallback-17, whose insertion delay is 4.40
 to 5.16 ns at ss and 1.60 to 1.89 ns at ff on ``clk``, and 1.92 to 2.01
 ns and 0.72 to 0.77 ns on ``hclk``.
 
-.. table:: Insertion delay of the timing models (fallback-31)
+.. table:: Insertion delay of the timing models (fallback-32)
 
    =====  ================  ================
    Clock  ss_100C_1v60      ff_n40C_1v95
    =====  ================  ================
-   clk    7.25 to 8.24 ns   2.71 to 3.11 ns
-   hclk   2.27 to 2.44 ns   0.84 to 0.94 ns
+   clk    7.15 to 8.00 ns   2.63 to 3.01 ns
+   hclk   2.56 to 2.81 ns   0.96 to 1.07 ns
    =====  ================  ================
 
 5  Resets
@@ -266,7 +273,7 @@ of the correlation and B-mode beats j + 1 (K = 3), or for the line's last
 pixel the later of the two inputs' last beats of the line. Frame-start holds
 for the prior frame (section 7) and configuration loads (Huelva-CFP
 color-flow post-processor: interface, section 4.1) add to this. The sign-off
-bench of run fallback-31 measured 21 cycles for each of the 10,240 pixels of
+bench of run fallback-32 measured 21 cycles for each of the 10,240 pixels of
 the continuous workload and 20 to 21 cycles for the 960 pixels of the run
 with gaps.
 
@@ -374,20 +381,20 @@ COMMIT.
 gate on, and both resets must be applied after it (Huelva-CFP color-flow
 post-processor: interface, section 7). In functional operation ``scan_en``
 and ``test_mode`` are held low, and every ``scan_out`` then reads 0. The six
-chains of run fallback-31 are given below.
+chains of run fallback-32 are given below.
 
-.. table:: Scan chains (fallback-31)
+.. table:: Scan chains (fallback-32)
 
    ======  =====  ==========================================================
    Chain   Flops  Clocks
    ======  =====  ==========================================================
-   0       765    the 286 ``hclk`` flops, then ``clk`` flops behind the
+   0       767    the 289 ``hclk`` flops, then ``clk`` flops behind the
                   lockup latch (``scan_in[0]`` is timed on ``hclk``)
-   1, 2    765    ``clk``
-   3 to 5  764    ``clk``
+   1 to 3  767    ``clk``
+   4, 5    766    ``clk``
    ======  =====  ==========================================================
 
-The chains hold 4,587 flops (286 on ``hclk`` and 4,301 on ``clk``), leave no
+The chains hold 4,600 flops (289 on ``hclk`` and 4,311 on ``clk``), leave no
 flop unstitched and pass 43 clock gates, each with its test enable driven
 by logic. Chain 0 passes from the
 ``hclk`` flops to the ``clk`` flops once, through the lockup latch
@@ -402,9 +409,9 @@ A chain is shifted as follows.
 2. Drive ``clk`` and ``hclk`` in phase from one 20 MHz tester clock.
 3. Apply ``scan_in`` within 10 ns after each rising edge, and strobe
    ``scan_out`` within the last 10 ns before the next one.
-4. Shift 765 cycles to load or unload every chain.
+4. Shift 767 cycles to load or unload every chain.
 
-The shift simulation of run fallback-31's final database read 0 of 96 bits
+The shift simulation of run fallback-32's final database read 0 of 96 bits
 wrong on each chain, and the four-state simulation of its final netlist
 passes 10 of 10 checks. Only the shift mode is timed by the sign-off. Capture
 (``scan_en`` = 0 with ``test_mode`` = 1) has no mode of its own.
@@ -417,9 +424,9 @@ check-views`` checks the abstract and the timing models. The committed
 abstract and timing models in the views folder come from the release run by
 ``make release-views``, each with a first line that names that run, and the
 sign-off proves them equal to the views of a fresh ``make signoff``. The
-views folder holds the views of run fallback-31, released from its ``make
-views`` at commit ae05151, and the sign-off of fallback-31 at the same
-commit finds them equal to the views rebuilt from its final database.
+views folder holds the views of run fallback-32, released from its ``make
+views`` at commit 54bd1ad, and the sign-off of fallback-32 at commit 1470859
+finds them equal to the views rebuilt from its final database.
 
 .. table:: Hand-off views
 
@@ -455,37 +462,37 @@ These figures rest on estimates rather than on characterized views.
 * Each SRAM is taken as 9 mW at full rate for the static drop.
 * The SRAMs' 107.8 mW of the workload power is the 35.8 mW of the same
   typical view and the 9 mW per SRAM assumed above.
-* The cell count was planned at 36,000. In run fallback-31 the block has
-  50,283 cells at synthesis and 61,494 in the final database, taps and
-  fillers aside, after placement, 602 channel buffers, the tree, the SRAM
-  inputs' own drivers (432 inverter pairs and 40 tie cells), repair, the
+* The cell count was planned at 36,000. In run fallback-32 the block has
+  50,568 cells besides the eight SRAMs at synthesis and 61,581 in the final
+  database, taps and fillers aside, after placement, 620 channel buffers,
+  the tree, the SRAM inputs' own drivers (432 inverter pairs and 40 tie cells), repair, the
   ECO stage and antenna diodes.
 
 12  Open items
 ==============
 
-The block is not signed off. The sign-off of run fallback-31 at commit
-ae05151 ends SIGNOFF OPEN, with the outline goal listed as open. It passes
+The block is not signed off. The sign-off of run fallback-32 at commit
+1470859 ends SIGNOFF OPEN, with the outline goal listed as open. It passes
 routing, DRC and LVS with the kit's decks, antennas, setup and hold at
 every corner in both modes (section 4), the clocks (port skew of ``clk``
-0.287 ns and of ``hclk`` 0.051 ns at ss, clock-pin slew 103.10 ps at tt),
-slew, capacitance and fanout, IR drop (0.57%), power, parasitics, the
+0.173 ns and of ``hclk`` 0.061 ns at ss, clock-pin slew 130.47 ps at tt),
+slew, capacitance and fanout, IR drop (0.40%), power, parasitics, the
 SDC, the crossings, the rebuilt views, the bench, coverage, mutants,
 equivalence and gate simulation. Of the project's own checks on the final
-layout of fallback-31, utilization fails, and cells, scan, four-state,
-clocks (0.144 ns of tree-pin slew at tt, 0.277 ns of ``clk`` skew at ss),
+layout of fallback-32, utilization fails, and cells, scan, four-state,
+clocks (0.144 ns of tree-pin slew at tt, 0.180 ns of ``clk`` skew at ss),
 SRAM input slew (0 of 472 pins over 0.06 ns at ss, the worst 0.0524 ns),
 pins, views and latency pass. The open items are given below.
 
 .. table:: Open items
 
    ===============================  ==============================================================
-   Item                             Figure (fallback-31)
+   Item                             Figure (fallback-32)
    ===============================  ==============================================================
    outline goal (``die_area_um2``)  missed, 3,741,328 um2 against at most 3,111,400 um2, because
                                     the block is built on the fallback outline at 25%
-   utilization (own check)          25.03% of the core less the SRAMs at synthesis against the
-                                    specification's 45% (74.95% of the core with the SRAMs)
+   utilization (own check)          25.06% of the core less the SRAMs at synthesis against the
+                                    specification's 45% (74.98% of the core with the SRAMs)
    shift-mode timing model          none, so chip-level scan timing needs the netlist and SPEF
    clock gates in test mode         a sweep on the RTL catches 38 of 38 gates with their test
                                     enable cut (Huelva-CFP color-flow post-processor: strip
@@ -497,7 +504,7 @@ The specified 45% outline did not route with any of the arrangements tried
 (the grid, the central spine and the strips), and the spine still
 overflowed at 30% (probes sb30w, 6,706, and util30-c with the current
 flow, 11,256), so the block is built at 25%. There the global route of
-fallback-31 leaves 64 units of overflow after repair, and its detailed
+fallback-32 leaves 87 units of overflow after repair, and its detailed
 route ends with 0 violations (Huelva-CFP color-flow post-processor:
 floorplan, sections 2 and 9). The outline goal stays in the locked limits
 and is missed.
