@@ -135,7 +135,7 @@ Verilator, Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file, top `cfp_top` |
 | `tb/` | self-checking top-level bench `cfp_tb` (12 runs, 14 tests); reset-skew bench `cfp_reset_skew_tb` (tests/reset_skew) |
 | `model/` | bit-exact reference model and its tests |
-| `tests/` | case generator, generated cases, own check tests |
+| `tests/` | case generator, generated cases, reset-skew bench script, own check tests |
 | `constraints/` | SDC of both modes |
 | `flow/`, `floorplan/` | ORFS settings, hooks, strip assignment, pin file |
 | `scripts/` | approved-cell derivation and checks, SRAM run-time views, floorplan, clock, pin, view, utilization and latency checks |
